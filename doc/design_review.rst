@@ -1,0 +1,61 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ============================================================================
+
+=======================
+Design review findings
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it. Each finding
+below shows a failing case, and the plan and the interface specification now
+carry its fix. The last column names the testbench run or flow step that
+exercises the failing case. Runs are those of the top-level testbench
+(``+test=NAME``).
+
+.. table:: Review findings
+
+   ====  ========  ==========================================================  ==========================================================  =========================
+   No.   Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  =========================
+   R1    high      At one strobe every two clocks a freed half gets only as    The expected beat is held and written with its mask as one  run bubbles, run workload
+                   many write cycles as it needs, so the last mask write       word, so a half is written in alternate cycles. Loading is
+                   meets the prefetch of word 0 and strobe 0 compares against  tracked per word, reads take the port first, read registers
+                   a stale word without any flag.                              carry a valid bit and a strobe without valid data is an
+                                                                               underrun.
+   R2    high      MBIST mode rises at a random phase while the store is       MBIST mode is synchronized into clk and pclk, with a        run mbist
+                   written every cycle. Traffic stays live during the march,   quiesce step on entry and exit. On exit both store halves
+                   and afterwards the store reads all zeros.                   are empty and the log is emptied.
+   R3    high      rst_n alone in mid-pattern restarts the write address at    After rst_n the unit stays disarmed (load_ready low,        run rst_core
+                   0 while the DMA and controller carry on, so every later     status_log_full high) until software re-arms it at a
+                   compare uses the wrong word.                                pattern boundary. Strobes during reset are dropped.
+   R4    high      preset_n alone empties the log during an all-fail burst;    The log reset is synchronized into clk and holds            run rst_apb
+                   records are overwritten and the full flag stays low.        status_log_full high until both pointers are out of reset.
+                                                                               Records that still arrive are counted as lost.
+   R5    high      The MBIST power load averaged over both passes is a third   Each power window covers only its own load, bounded by      power runs of sign-off
+                   of the parallel A pass, so the grid is under-designed.      FIGURE lines of the testbench.
+   R6    medium    At 48 channels a channel watches a chain in the next slice  A channel whose chain lies outside its slice is unused in   run locator
+                   or beyond chain 127.                                        that pass and says so.
+   R7    medium    Summary records of clean patterns fill the log and halt     A summary is written only for a pattern with a failing      run log
+                   the controller after about 500 patterns.                    shift.
+   R8    medium    A chain steps from pclk back to clk with no lockup latch,   A lockup latch at every crossing between clk and pclk in    chain description and
+                   so shift hold fails.                                        either direction and between distant tree branches.         scan shift simulation
+                                                                                                                                           (not yet run)
+   C1    high      After rst_n the controller halts on the full flag and can   The re-arm procedure aborts the controller and the DMA and  run rst_core
+                   never reach the pattern boundary that re-arming needs.      restarts both at shift 0 of the same pattern.
+   C2    high      status_store_ready reflects the word of the strobe just     The flag requires 6 loaded words beyond the read position,  run underrun
+                   sampled, so a controller that obeys it still sends one      or the rest of the final pattern, which covers the
+                   strobe without its word.                                    controller's reaction time.
+   C3    medium    An underrun on the last word of a pattern leaves the half   A late word is discarded but advances the load position,    run underrun
+                   never freed or shifts every later compare by one.           so a half is freed once all its strobes have passed and
+                                                                               all its words were transferred or discarded.
+   C4    medium    In scan capture clk and pclk pulse together from one        Each capture cycle pulses either clk or pclk, never both.   scan shift simulation
+                   tester edge with unmatched trees, so short paths between    The rule is in the interface specification and the          and capture rule in the
+                   the domains race and good parts fail.                       integration notes.                                          chain description
+                                                                                                                                           (not yet run)
+   C5    medium    Asynchronous assertion of rst_n changes load_ready and the  Port output registers have no asynchronous reset and take   run rst_core, run rst_min
+                   status flags between clock edges, inside the receiving      their reset values at the next edge of their clock.
+                   logic's sampling window.
+   ====  ========  ==========================================================  ==========================================================  =========================

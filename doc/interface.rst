@@ -1,0 +1,461 @@
+.. ============================================================================
+.. interface.rst  Sperrylite-SDU ports, registers and behaviour
+.. ============================================================================
+
+============================================
+Sperrylite-SDU interface specification
+============================================
+
+1 Overview
+==========
+
+Sperrylite-SDU compares the unloaded responses of 128 scan chains with an
+expected value and a mask, one shift at a time, and logs every failing shift
+as a 160-bit record. This document specifies everything that is seen at the
+ports and in the registers, and is the reference for the testbench and the
+reference model. The requirements are the Statement of Work, sections 2 to 4.
+
+The block has three clock domains, each with its own active-low reset.
+
+.. table:: Clock domains
+
+   ======  =======  ========  ==========  =======================================
+   Clock   Reset    Period    Frequency   Logic
+   ======  =======  ========  ==========  =======================================
+   clk     rst_n    8.333 ns  120 MHz     store, compare, capture, locator, registers, MBIST of every A port
+   pclk    preset_n 20 ns     50 MHz      APB, log readout, MBIST of the log B ports
+   tck     trst_n   50 ns     20 MHz      TAP
+   ======  =======  ========  ==========  =======================================
+
+The clocks are asynchronous to each other in functional use. In scan shift
+clk and pclk both run at 40 ns from one tester edge.
+
+2 Ports
+=======
+
+Every input except the clocks and resets is registered at its pin before any
+logic uses it, and every output comes straight from a register. The table
+lists the ports of the level ``sdu``.
+
+.. table:: Ports
+
+   ====================  ====  =====  ======  ===============================================
+   Port                  Dir   Width  Clock   Function
+   ====================  ====  =====  ======  ===============================================
+   clk                   in    1              core clock
+   rst_n                 in    1              core reset, active low, asynchronous
+   chain_resp            in    128    clk     scan-chain outputs, bit k is chain k
+   chain_shift           in    1      clk     shift strobe, one cycle high per shift
+   load_valid            in    1      clk     load beat valid
+   load_data             in    128    clk     load beat
+   load_ready            out   1      clk     load beat accepted when high with load_valid
+   status_log_full       out   1      clk     controller must halt shifting
+   status_store_ready    out   1      clk     store holds the words for the next strobes
+   status_fail           out   1      clk     one-cycle pulse for each fail record
+   pclk                  in    1              APB clock
+   preset_n              in    1              APB reset, active low, asynchronous
+   apb_psel              in    1      pclk    APB select
+   apb_penable           in    1      pclk    APB enable
+   apb_pwrite            in    1      pclk    APB write
+   apb_paddr             in    12     pclk    APB byte address, bits 1:0 ignored
+   apb_pwdata            in    32     pclk    APB write data
+   apb_prdata            out   32     pclk    APB read data
+   apb_pready            out   1      pclk    APB ready
+   apb_pslverr           out   1      pclk    APB error, valid with apb_pready
+   tck                   in    1              test clock
+   trst_n                in    1              TAP reset, active low, asynchronous
+   tms                   in    1      tck     TAP mode select
+   tdi                   in    1      tck     TAP data in
+   tdo                   out   1      tck     TAP data out, changes on the falling edge of tck
+   scan_en               in    1      clk     scan shift enable
+   scan_in               in    16     clk     scan chain inputs
+   scan_out              out   16     clk     scan chain outputs
+   ====================  ====  =====  ======  ===============================================
+
+In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` drive
+only the clock gates' test enables. The chains are stitched into the netlist
+after placement, as the plan describes.
+
+3 Shift compare
+===============
+
+3.1 Strobes
+-----------
+
+A strobe is a clk edge at which ``chain_shift`` is high. ``chain_resp`` is
+sampled at the same edge. Strobes may come at most every second clk cycle. A
+strobe in the cycle right after another strobe is a protocol error: it is
+dropped and counted in DROPPED_STROBES.
+
+A strobe is taken when the unit is armed (CTRL.ENABLE is 1), MBIST mode is
+off and the clk domain is out of reset. Any other strobe is dropped. Dropped
+strobes are counted in DROPPED_STROBES, except those during ``rst_n``, which
+no counter can see.
+
+3.2 Store
+---------
+
+The store holds two halves. Pattern p uses half p mod 2, counting patterns
+from START_PATTERN. A pattern has PATTERN_LENGTH+1 shifts (1 to 512), and
+word n of its half holds the expected values and the mask for shift n.
+
+The DMA sends two 128-bit beats for each word, in word order: first the
+expected values, then the mask. Bit k of a beat belongs to chain k. A mask bit
+of 1 excludes its chain from the compare. A beat is transferred at a clk edge
+where both ``load_valid`` and ``load_ready`` are high. The load position
+(pattern, word, beat) starts at (START_PATTERN, 0, expected) when the unit is
+armed and advances by one beat with every transfer.
+
+The read position (pattern, word) starts at (START_PATTERN, 0). Every taken
+strobe uses the word at the read position and then advances it. After the
+last word of a pattern the read position moves to word 0 of the next pattern.
+
+A word is loaded once its mask beat has been transferred. A taken strobe
+whose word is not yet loaded is an underrun: it is not compared, it makes no
+record and it is counted in UNDERRUNS. A word that is transferred after its
+strobe has passed is discarded, but the load position still advances, so one
+underrun costs exactly one compare.
+
+``load_ready`` is high only while the unit is armed, the clk domain is out of
+reset, MBIST mode is off and the load pattern is at most one ahead of the read
+pattern. A half is therefore refilled only after every strobe of its previous
+pattern has passed and every word of that pattern has been transferred or
+discarded.
+
+``status_store_ready`` is high while the unit is armed and either at least 6
+words beyond the read position are loaded, or every word up to the end of the
+final pattern is loaded. The final pattern is START_PATTERN+TEST_PATTERNS-1
+when TEST_PATTERNS is not 0. The margin of 6 words covers one strobe inside
+the unit and the controller's reaction time (section 3.6), so a controller
+that obeys the flag never causes an underrun.
+
+3.3 Compare and record
+----------------------
+
+For a taken strobe that is not an underrun the fail vector is
+
+   fail[k] = (chain_resp[k] XOR expected[k]) AND NOT mask[k]
+
+A strobe with a fail vector other than zero is a failing shift. Each failing
+shift makes one fail record. For every compared strobe, each chain k with
+fail[k] = 1 increments its 8-bit fail counter, which saturates at 255.
+
+A record is 160 bits. The log holds it as a 32-bit header and four 32-bit
+vector words.
+
+.. table:: Record format
+
+   ===========  =======================  ===============================================
+   Bits         Fail record (type 0)     Summary record (type 1)
+   ===========  =======================  ===============================================
+   159          0                        1
+   158:144      pattern number           pattern number
+   143:135      shift (word) number      shift number of the pattern's first failing shift
+   134:128      first failing chain      first failing chain of that shift
+   31:0         fail vector bits 31:0    failing shifts in the pattern
+   63:32        fail vector bits 63:32   fail bits in the pattern
+   95:64        fail vector bits 95:64   underruns in the pattern
+   127:96       fail vector bits 127:96  0
+   ===========  =======================  ===============================================
+
+The first failing chain is the lowest-numbered chain whose fail bit is set.
+The pattern number is the read pattern modulo 2^15.
+
+A summary record is written after the last strobe of every pattern that had
+at least one failing shift. A clean pattern writes nothing to the log. In the
+log the summary of pattern p follows every fail record of pattern p and
+precedes every record of pattern p+1.
+
+3.4 Latency and rate
+--------------------
+
+``status_fail`` is high for one clk cycle for each fail record that enters the
+capture FIFO. Counting the edge that samples the strobe as cycle 1, the record
+enters the FIFO and ``status_fail`` rises at the edge of cycle 7, so the
+latency is 7 cycles. It does not depend on traffic.
+
+The unit takes one strobe every two clk cycles indefinitely, with one fail
+record for each strobe, provided the DMA transfers a beat in every cycle and
+software drains the log fast enough.
+
+3.5 Log
+-------
+
+The log holds 512 records in five two-port macros and is a circular buffer.
+Records are written on clk and read over APB on pclk (section 5.3). A record
+that finds the capture FIFO full, the log without a free entry, or the log in
+reset is dropped and counted in LOST_RECORDS.
+
+3.6 Controller reaction and the log-full threshold
+--------------------------------------------------
+
+The chip's test controller samples ``status_log_full`` and
+``status_store_ready`` at clk edges. It may still send at most 4 strobes after
+the first edge at which either flag shows a halt at the pin (log full high or
+store ready low), and sends none after that until the flag clears.
+
+``status_log_full`` is high while the free entries of the log are at most 16,
+and also while the unit is disarmed, in MBIST mode, or while the log or the
+clk domain is in reset. The threshold of 16 is the sum of the records that
+can still arrive once the flag is high:
+
+.. table:: Log-full threshold
+
+   ==================================================  =======
+   Source                                              Records
+   ==================================================  =======
+   capture FIFO contents                               4
+   strobes inside the 7-cycle pipeline                 4
+   one summary record                                  1
+   strobes that the controller sends after the flag    4
+   flag computation and output register                2
+   margin                                              1
+   total                                               16
+   ==================================================  =======
+
+A controller that halts on the flag as stated never loses a record.
+
+4 Chain-integrity locator
+=========================
+
+The locator has LOCATOR_CHANNELS channels (32), LOCATOR_CHANNELS/4 in each
+slice. Channel c belongs to slice s = c div M with j = c mod M, where M =
+LOCATOR_CHANNELS/4. In pass g (LOC_CTRL.PASS) it watches chain 32s + j + gM.
+Where j + gM is 32 or more, the channel is unused in that pass: it records
+nothing and reports itself unused. A sweep of all 128 chains takes
+ceil(32/M) passes (4 at 32 channels).
+
+Setting LOC_CTRL.ENABLE from 0 to 1 clears every channel's results and the
+locator's strobe index. While ENABLE is 1, every taken strobe (underruns
+included) has an index i, counted from 0 and saturating at 4095. For i of 1 or
+more, a channel's chain toggles when its response bit differs from the one of
+the previous taken strobe. Each channel keeps
+
+* FIRST, the index of the first toggle (4095 while there is none),
+* LAST, the index of the last toggle (4095 while there is none),
+* COUNT, the number of toggles, saturating at 4095.
+
+Results stay readable after ENABLE returns to 0 and until the next rising
+edge of ENABLE or a reset of the clk domain.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+Registers are 32 bits wide at word addresses. Registers of the clk domain
+are reached through a bridge, so an access to them takes several pclk
+cycles, during which ``apb_pready`` is low. Registers of the pclk domain
+answer after a fixed number of wait states. The master must accept any
+number of wait states.
+
+An access completes with ``apb_pslverr`` high and has no effect when
+
+* the address is not in the map,
+* a write targets a read-only register, or a read targets LOG_POP,
+* a clk-domain register is accessed while the clk domain is in reset,
+* a log register is accessed while the log is empty, in reset or in MBIST
+  mode,
+* PATTERN_LENGTH, START_PATTERN or TEST_PATTERNS is written while
+  CTRL.ENABLE is 1.
+
+Read data is 0 with an error. Fields not listed read 0, and writes to them
+are ignored. While ``preset_n`` is low ``apb_pready`` is low.
+
+5.2 Register map
+----------------
+
+.. table:: Register map
+
+   ==========  ================  ======  ======  =========================================
+   Address     Name              Access  Domain  Reset
+   ==========  ================  ======  ======  =========================================
+   0x000       ID                RO      pclk    0x5344_5501
+   0x004       CTRL              RW      clk     0
+   0x008       PATTERN_LENGTH    RW      clk     0x1FF
+   0x00C       START_PATTERN     RW      clk     0
+   0x010       TEST_PATTERNS     RW      clk     0
+   0x014       STATUS            RO      clk     see below
+   0x018       SHIFT_COUNT       RO      clk     0
+   0x01C       FAIL_SHIFTS       RO      clk     0
+   0x020       FAIL_BITS         RO      clk     0
+   0x024       UNDERRUNS         RO      clk     0
+   0x028       LOST_RECORDS      RO      clk     0
+   0x02C       DROPPED_STROBES   RO      clk     0
+   0x030       READ_POSITION     RO      clk     0
+   0x034       LOAD_POSITION     RO      clk     0
+   0x040       LOC_CTRL          RW      clk     0
+   0x100       LOG_STATUS        RO      pclk    0x0001_0000 (in reset) or 0
+   0x104       LOG_HEADER        RO      pclk
+   0x108       LOG_VECTOR0       RO      pclk    fail vector bits 31:0
+   0x10C       LOG_VECTOR1       RO      pclk    bits 63:32
+   0x110       LOG_VECTOR2       RO      pclk    bits 95:64
+   0x114       LOG_VECTOR3       RO      pclk    bits 127:96
+   0x118       LOG_POP           WO      pclk
+   0x200-27C   FAIL_COUNT[0:31]  RO      clk     0
+   0x400-5FC   LOC_RESULT        RO      clk     0
+   ==========  ================  ======  ======  =========================================
+
+The fields are:
+
+.. table:: Register fields
+
+   ==================  =======  ===============================================================
+   Register            Bits     Meaning
+   ==================  =======  ===============================================================
+   CTRL                0        ENABLE: 1 arms the unit. A write of 1 while it is 0 starts the
+                                load and read positions at START_PATTERN and marks both store
+                                halves empty. Cleared by ``rst_n`` and on entry to MBIST mode.
+   CTRL                1        CLEAR: write 1 to clear the six counters and the 128 fail
+                                counters. Reads 0.
+   PATTERN_LENGTH      8:0      shifts per pattern minus one
+   START_PATTERN       14:0     number of the first pattern after arming
+   TEST_PATTERNS       15:0     patterns in the test, 0 for no limit
+   STATUS              0        ENABLE
+   STATUS              1        ``status_log_full``
+   STATUS              2        ``status_store_ready``
+   STATUS              3        MBIST mode active in the clk domain
+   STATUS              4        log in reset, as seen in the clk domain
+   STATUS              8        MBIST A pass done
+   STATUS              9        MBIST B pass done
+   STATUS              10       MBIST found a failure
+   SHIFT_COUNT         31:0     compared strobes
+   FAIL_SHIFTS         31:0     failing shifts
+   FAIL_BITS           31:0     sum of the fail vectors' popcounts
+   UNDERRUNS           31:0     underruns
+   LOST_RECORDS        31:0     dropped records
+   DROPPED_STROBES     31:0     dropped strobes
+   READ_POSITION       8:0      read word; 30:16 read pattern
+   LOAD_POSITION       8:0      load word; 30:16 load pattern; 31 mask beat next
+   LOC_CTRL            0        ENABLE
+   LOC_CTRL            5:4      PASS (g)
+   LOG_STATUS          9:0      records in the log
+   LOG_STATUS          16       log in reset or in MBIST mode
+   LOG_HEADER          31:0     record bits 159:128 of the oldest record
+   LOG_POP             any      write to remove the oldest record
+   FAIL_COUNT[i]       31:0     counters of chains 4i+3 to 4i, one byte each, chain 4i lowest
+   LOC_RESULT, 8c      27:16    LAST of channel c; 11:0 FIRST
+   LOC_RESULT, 8c+4    31       unused in this pass; 22:16 chain; 11:0 COUNT
+   ==================  =======  ===============================================================
+
+The six counters saturate at 0xFFFF_FFFF. A CLEAR in the same cycle as an
+increment wins. A read of a counter returns its value at the clk edge at
+which the bridge performs the read; the order against strobes in flight is
+free.
+
+5.3 Log readout
+---------------
+
+LOG_HEADER and LOG_VECTOR0 to 3 read the oldest record. LOG_POP removes it,
+and the next read returns the next record. A record becomes visible in
+LOG_STATUS a few pclk cycles after it is written. Reads and the writing of new
+records never touch the same entry, so their order is free.
+
+6 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The port output registers have no
+asynchronous reset. They take their reset values at the first edge of their
+clock after the reset is asserted, so they never change between clock edges.
+A reset of one domain alone returns that domain to its reset state and clears
+the far side of every crossing that the domain owns.
+
+.. table:: Resets
+
+   ========  ==================  ===========================================================
+   Reset     Minimum length      Effect
+   ========  ==================  ===========================================================
+   rst_n     4 pclk cycles       clk domain to reset. CTRL.ENABLE is 0 afterwards, so
+             (80 ns), clocks     ``load_ready`` stays low and ``status_log_full`` high until
+             running             software arms the unit again. Strobes are dropped. The log
+                                 is emptied. APB accesses to clk registers end with an
+                                 error, including one already waiting in the bridge.
+   preset_n  4 pclk cycles       pclk domain to reset. The log is emptied. While the log is
+             (80 ns), clocks     in reset, and until both pointers are out of reset again,
+             running             ``status_log_full`` is high and arriving records are dropped
+                                 and counted in LOST_RECORDS.
+   trst_n    4 tck cycles        TAP to Test-Logic-Reset with IDCODE selected, scan mode and
+             (200 ns)            MBIST mode off.
+   ========  ==================  ===========================================================
+
+The chip's DMA and test controller do not see a reset of this block. After
+``rst_n`` alone, software re-arms the unit at a pattern boundary:
+
+1. Abort the test controller and the DMA.
+2. Write START_PATTERN with the number of the pattern to repeat, and write
+   CTRL.ENABLE to 1.
+3. Restart the DMA at word 0 of that pattern, then restart the controller at
+   shift 0 of the same pattern.
+
+The controller cannot reach a pattern boundary by itself while
+``status_log_full`` is high, so it must be aborted rather than run on.
+
+7 MBIST
+=======
+
+Thirteen macros are tested, numbered as follows.
+
+.. table:: Macro numbers
+
+   ======  =====================================
+   Number  Macro
+   ======  =====================================
+   0-3     store half 0 of slices 0 to 3
+   4-7     store half 1 of slices 0 to 3
+   8-11    log vector lanes 0 to 3
+   12      log header lane
+   ======  =====================================
+
+MBIST mode is set in the TAP (section 8) and synchronized into clk and pclk.
+On entry each domain stops functional traffic: ``load_ready`` goes low,
+``status_log_full`` goes high, strobes are dropped, CTRL.ENABLE is cleared and
+log reads end with an error. Every memory enable is low for at least one
+cycle on each side of each change of a macro's BIST enable.
+
+A rising edge of START starts a run. The clk controller runs March C-
+(up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on the A port of
+every selected macro in parallel, at clk. When it ends, the pclk controller
+runs the same test on the B ports of the selected log macros at pclk. A
+selected macro fails if any read differs from the expected word. The run
+takes fewer than 40,000 clk cycles from the rising edge of START in the clk
+domain to STATUS showing both passes done.
+
+On leaving MBIST mode both store halves are empty and the log is emptied.
+Software must arm the unit again.
+
+8 TAP
+=====
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+0101 and resets to IDCODE. ``tdo`` changes on the falling edge of ``tck``.
+
+.. table:: Instructions
+
+   ======  =============  ======  ==========================================================
+   Code    Instruction    Length  Data register
+   ======  =============  ======  ==========================================================
+   0001    IDCODE         32      0x1534_9001, captured
+   0010    SCAN_CTRL      1       bit 0 scan mode
+   0011    MBIST_CTRL     15      bit 0 MBIST mode, bit 1 START, bits 14:2 macro select
+   0100    MBIST_STATUS   16      captured: bit 0 A done, bit 1 B done, bit 2 busy,
+                                  bits 15:3 fail for macros 0 to 12
+   1111    BYPASS         1       bypass
+   others  BYPASS         1       bypass
+   ======  =============  ======  ==========================================================
+
+SCAN_CTRL and MBIST_CTRL capture their current value and update on
+Update-DR. Macro select bit k enables macro k, and a run with no macro
+selected ends at once with every done bit set. Scan mode holds every macro
+disabled, holds the internal resets inactive, and lets ``scan_en`` control
+the clock gates and the scan multiplexers.
+
+9 Scan
+======
+
+The netlist has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Every
+flip-flop outside the TAP is on a chain. Shift runs at 25 MHz with clk and
+pclk driven from one tester edge. Each capture cycle pulses either clk or
+pclk, never both, because the paths between the two domains are not timed as
+synchronous. The chain description lists the order of each chain.

@@ -1,0 +1,244 @@
+.. ============================================================================
+.. plan.rst  Sperrylite-SDU design plan, floorplan and clocking
+.. ============================================================================
+
+================================
+Sperrylite-SDU design plan
+================================
+
+1 Design
+========
+
+Sperrylite-SDU is the scan diagnostic unit of an automotive safety
+microcontroller. At key-on the chip's logic self-test shifts stored patterns
+through the CPU and peripheral partitions, and this unit compares the 128
+unloaded chain responses with expected values and masks held in SRAM, one
+shift every two core clocks, and logs every failing shift. It is one flat
+hardened level, ``sdu``, in IHP SG13G2 with 13 SRAM macros and about 30,000
+standard cells, placed as a 4:1 strip between the CPU cluster and the flash
+array. The requirements are the Statement of Work. The ports, registers and
+behaviour are specified in the interface specification.
+
+The data path is cut into four slices of 32 chains. A slice owns its chain
+inputs, its two store macros, the compare logic, 32 fail counters, its
+locator channels, a 32-bit lane of the capture FIFO and its log macro. Only
+narrow control and per-slice reductions cross the strip, so no wide bus runs
+its full length.
+
+2 Units
+=======
+
+The RTL has one module per file. The table lists the units with the cell
+counts planned at 32 locator channels. Measured counts are in the README and
+in the run records.
+
+.. table:: Units
+
+   ====================  ======  =============================================================  ===========
+   Module                Clock   Function                                                       Cells, plan
+   ====================  ======  =============================================================  ===========
+   sdu                   all     top level, clock and reset distribution                        100
+   sdu_slice (4)         clk     chain input and transport registers, read registers,           4 x 2,400
+                                 compare, slice popcount and first fail, fail counters,
+                                 FIFO lane, log write lane, MBIST collars
+   sdu_locator (4)       clk     8 locator channels in each slice                               4 x 1,300
+   sdu_store_ctrl        clk     load port, half select, read prefetch, write addressing        900
+   sdu_capture           clk     record header, FIFO control, arbiter, log write pointer        1,500
+   sdu_reduce            clk     total popcount, first failing chain, totals                    1,200
+   sdu_regs              clk     control and status registers, read multiplexer                 3,000
+   sdu_apb               pclk    APB slave, bridge, log read pointer and readout                900
+   sdu_mbist (2)         clk,    March C- controllers, A ports on clk, log B ports on pclk      2 x 400
+                         pclk
+   sdu_tap               tck     IEEE 1149.1 TAP                                                600
+   wrappers                      SRAMs, clock gates, synchronizers, reset synchronizers
+   ====================  ======  =============================================================  ===========
+
+The sizing parameter is LOCATOR_CHANNELS, a multiple of 4 from 16 to 64. A
+channel never watches a chain outside its own slice (interface
+specification, section 4).
+
+3 Memories
+==========
+
+All macros are the kit's own and sit behind wrappers that tie the delay pins
+to 1 and connect the BIST pins.
+
+.. table:: Macros
+
+   ========================  =====  ==================================  ================  ====================
+   Role                      Count  Kit cell                            Size (um)         Ports
+   ========================  =====  ==================================  ================  ====================
+   expected and mask store   8      RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   A on clk
+   fail log                  5      RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   A on clk, B on pclk
+   ========================  =====  ==================================  ================  ====================
+
+The macros cover 1.954 mm2. A store word holds the expected bits of 32
+chains in bits 31:0 and their mask bits in bits 63:32. The expected beat is
+held for one cycle and written with its mask beat, so each half is written in
+alternate cycles only and a read always finds a free cycle on its port.
+
+The clock-to-output of the macros is 6.4 to 6.6 ns at the slow corner. With
+0.25 ns of uncertainty this leaves about 1.5 ns of an 8.333 ns cycle for the
+wire and the setup of the next register, so every read port is registered in
+the channel beside its own pins and the half-select multiplexer follows that
+register. Read data is prefetched after each strobe, so it is never on a
+strobe's path.
+
+4 Clocks and resets
+===================
+
+The block has three clocks from their own ports and no generated clock.
+
+.. table:: Clocks
+
+   ======  ==========  ==================  ======================  =====================
+   Clock   Period      Setup uncertainty   Hold uncertainty        Tree root
+   ======  ==========  ==================  ======================  =====================
+   clk     8.333 ns    0.25 ns             0.05 ns                 north edge, centre
+   pclk    20 ns       0.60 ns             0.05 ns                 south edge, centre
+   tck     50 ns       1.50 ns             0.05 ns                 west edge
+   ======  ==========  ==================  ======================  =====================
+
+In scan shift, clk and pclk both run at 40 ns (setup uncertainty 1.2 ns) from
+the same tester edge and are timed as one synchronous pair.
+
+The clk tree runs as a trunk along the strip with a tap for each column, so
+every column sees about the same insertion delay. Placement-ordered chains
+cross distant branches of this tree, which is the main hold risk in shift
+mode, and lockup latches are placed at those crossings (section 8).
+
+Each domain has an active-low asynchronous reset that is released through a
+two-stage synchronizer. The port output registers are reset synchronously
+from the synchronized reset, so a port changes only at an edge of its clock.
+Minimum reset lengths and the effect of each reset alone are given in the
+interface specification, section 6.
+
+Every crossing goes through a two-stage synchronizer or is held data
+qualified by a synchronized toggle. The log pointers cross as Gray codes. The
+APB bridge holds its request in pclk registers and its response in clk
+registers while a toggle crosses.
+
+5 Modes
+=======
+
+Sign-off closes four modes.
+
+.. table:: Modes
+
+   ======  =========================  =======================================================
+   Mode    Clocks (ns)                Case analysis
+   ======  =========================  =======================================================
+   func    clk 8.333, pclk 20, tck 50 scan mode 0, scan enable 0, MBIST mode 0
+   shift   clk 40, pclk 40, tck 50    scan mode 1, scan enable 1
+   mbist   clk 8.333, pclk 20, tck 50 MBIST mode 1 on the synchronizer outputs, scan mode 0
+   tap     clk 8.333, pclk 20, tck 50 scan enable 0 only
+   ======  =========================  =======================================================
+
+Scan mode is a static test control from a TAP register, set before the tester
+stops the functional clocks. MBIST mode passes through synchronizers into clk
+and pclk, and each domain enters and leaves it through a quiesce step.
+
+6 Pipeline and timing budget
+============================
+
+The table gives the stage of each shift, counting the edge that samples
+``chain_shift`` as cycle 1.
+
+.. table:: Shift pipeline
+
+   =====  ===========================================================  ================
+   Cycle  Stage                                                        Place
+   =====  ===========================================================  ================
+   1      pin registers                                                north band
+   2      transport registers                                          slice channel
+   3      compare with the prefetched read registers                   slice channel
+   4      slice popcount, slice first fail, fail counters              slice channel
+   5      transport of the slice reductions to the centre              centre
+   6      total popcount, first failing chain, record header           centre
+   7      push into the four FIFO lanes and the header lane            slices, centre
+   =====  ===========================================================  ================
+
+The port budgets leave the following time inside the block at the slow
+corner, after the setup uncertainty.
+
+.. table:: Port budgets
+
+   ===============  ===========  ========  ==========================================
+   Interface        External     Internal  Consequence
+   ===============  ===========  ========  ==========================================
+   chain inputs     4.5 ns in    3.58 ns   pin register within the north band
+   load inputs      3.7 ns in    4.38 ns   pin register within the south band
+   load and status  3.3 ns out   4.78 ns   output register beside its pin
+   APB              8.0 ns       11.4 ns   pin registers at the south centre
+   TAP              20 ns        28.5 ns   pin logic at the west end
+   ===============  ===========  ========  ==========================================
+
+7 Floorplan
+===========
+
+The outline is a 4:1 strip at 54% starting utilization, counting standard
+cells and macros over the core at the floorplan. With about 0.6 mm2 of
+standard cells and 1.954 mm2 of macros the core is about 4.73 mm2, which is
+about 4,350 um by 1,090 um. The flow computes the outline from the measured
+synthesis area, and it is fixed at RTL freeze.
+
+Each slice is a column one store macro wide (784.5 um). From north to south a
+column holds the band of chain input registers, the half-0 store macro (R0,
+pins facing south), the slice channel with the compare and counter logic, the
+half-1 store macro (MX, pins facing north into the same channel), the log
+macro (R0, pins facing south) and a south band with the load registers and the
+log write lane. The macros take 602 um of the height, which leaves about 485
+um for the north band, the channel and the south band.
+
+From west to east the columns are slice 0, slice 1, the centre column, slice
+2 and slice 3. The centre column holds the header log macro (685.5 um) and the
+central logic: store control, capture, reduce, registers and APB. The four
+slices and the centre take 3,824 um, which leaves about 100 um for each of the
+vertical gaps that carry the chain, load and log lanes between the bands, and
+the TAP and the scan port logic at the west end.
+
+.. table:: Pin sides
+
+   ==================================================  ==============================
+   Ports                                               Edge
+   ==================================================  ==============================
+   chain_resp[32s+31:32s]                              north, over slice s
+   chain_shift, clk, rst_n                             north, centre
+   load_data[32s+31:32s]                               south, under slice s
+   load_valid, load_ready, status_*, apb_*, pclk,      south, centre
+   preset_n
+   tck, trst_n, tms, tdi, tdo, scan_*                  west
+   ==================================================  ==============================
+
+8 Test
+======
+
+Every flip-flop except the TAP's is scanned, in 16 chains ordered by
+placement, with the longest no more than 4 flip-flops over the shortest. The
+scan ports sit on the west edge, so each chain runs east and returns west. A
+lockup latch (``sg13g2_dllrq_1``, reset tied inactive) goes wherever a chain
+passes between clk and pclk flip-flops in either direction, and between two
+distant branches of one clock tree. No chain ends on the first stage of a
+synchronizer. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``. In scan mode the macros are held disabled and the internal resets
+inactive. Each capture cycle pulses either clk or pclk, never both.
+
+MBIST runs March C- on every macro at its port's functional clock: all 13 A
+ports in parallel on clk, then the five log B ports on pclk. At 10 operations
+a word over 512 words, the A pass takes 5,120 clk cycles and the B pass 5,120
+pclk cycles (12,288 clk cycles), so a run with its handshakes fits well under
+the 40,000-cycle limit.
+
+9 Power
+=======
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross every
+macro to reach its Metal4 supply pins, and vertical TopMetal1 straps. The
+block's supply pins are on TopMetal1 at five places along the length for each
+rail, under the chip's TopMetal2 straps. No shape is drawn on TopMetal2.
+
+The static IR-drop limit is 2% per rail at 1.25 times the higher of two
+loads, which is 1.6% at the load's own power. The two loads are a shift burst
+with every chain failing at full load rate, and the parallel A pass of MBIST.
+Each power window covers only its load, bounded by times that the testbench
+prints.
