@@ -88,7 +88,10 @@ strobe in the cycle right after another strobe is a protocol error: it is
 dropped and counted in DROPPED_STROBES.
 
 A strobe is taken when the unit is armed (CTRL.ENABLE is 1), MBIST mode is
-off and the clk domain is out of reset. Any other strobe is dropped. Dropped
+off and the clk domain is out of reset. Any other strobe is dropped. A strobe
+whose previous edge also had ``chain_shift`` high is dropped, so in a run of
+consecutive high cycles only the first is taken. A strobe at the edge at which
+the bridge performs the write that arms the unit is dropped. Dropped
 strobes are counted in DROPPED_STROBES, except those during ``rst_n``, which
 no counter can see.
 
@@ -110,8 +113,9 @@ The read position (pattern, word) starts at (START_PATTERN, 0). Every taken
 strobe uses the word at the read position and then advances it. After the
 last word of a pattern the read position moves to word 0 of the next pattern.
 
-A word is loaded once its mask beat has been transferred. A taken strobe
-whose word is not yet loaded is an underrun: it is not compared, it makes no
+A word is loaded once its mask beat has been transferred at least 3 clk
+edges before the edge that samples the strobe. A taken strobe whose word is
+not loaded by then is an underrun: it is not compared, it makes no
 record and it is counted in UNDERRUNS. A word that is transferred after its
 strobe has passed is discarded, but the load position still advances, so one
 underrun costs exactly one compare.
@@ -120,10 +124,12 @@ underrun costs exactly one compare.
 reset, MBIST mode is off and the load pattern is at most one ahead of the read
 pattern. A half is therefore refilled only after every strobe of its previous
 pattern has passed and every word of that pattern has been transferred or
-discarded.
+discarded. ``load_ready`` looks two beats ahead, so near that limit it may
+fall up to two beats early.
 
 ``status_store_ready`` is high while the unit is armed and either at least 6
-words beyond the read position are loaded, or every word up to the end of the
+words from the read position on are loaded, less a strobe taken in the same
+cycle (a word written in a cycle counts from the next), or every word up to the end of the
 final pattern is loaded. The final pattern is START_PATTERN+TEST_PATTERNS-1
 when TEST_PATTERNS is not 0. The margin of 6 words covers one strobe inside
 the unit and the controller's reaction time (section 3.6), so a controller
@@ -164,13 +170,14 @@ The pattern number is the read pattern modulo 2^15.
 A summary record is written after the last strobe of every pattern that had
 at least one failing shift. A clean pattern writes nothing to the log. In the
 log the summary of pattern p follows every fail record of pattern p and
-precedes every record of pattern p+1.
+precedes every record of pattern p+1. Summaries pass through the capture FIFO
+with the fail records, which keeps this order.
 
 3.4 Latency and rate
 --------------------
 
 ``status_fail`` is high for one clk cycle for each fail record that enters the
-capture FIFO. Counting the edge that samples the strobe as cycle 1, the record
+capture FIFO. It does not pulse for summaries or for lost records. Counting the edge that samples the strobe as cycle 1, the record
 enters the FIFO and ``status_fail`` rises at the edge of cycle 7, so the
 latency is 7 cycles. It does not depend on traffic.
 
@@ -184,7 +191,8 @@ software drains the log fast enough.
 The log holds 512 records in five two-port macros and is a circular buffer.
 Records are written on clk and read over APB on pclk (section 5.3). A record
 that finds the capture FIFO full, the log without a free entry, or the log in
-reset is dropped and counted in LOST_RECORDS.
+reset is dropped and counted in LOST_RECORDS. Records still in the FIFO when
+the log is reset are discarded and not counted.
 
 3.6 Controller reaction and the log-full threshold
 --------------------------------------------------
@@ -235,6 +243,7 @@ the previous taken strobe. Each channel keeps
 * LAST, the index of the last toggle (4095 while there is none),
 * COUNT, the number of toggles, saturating at 4095.
 
+An unused channel reports chain 0, FIRST and LAST 4095 and COUNT 0.
 Results stay readable after ENABLE returns to 0 and until the next rising
 edge of ENABLE or a reset of the clk domain.
 
@@ -255,12 +264,16 @@ An access completes with ``apb_pslverr`` high and has no effect when
 * the address is not in the map,
 * a write targets a read-only register, or a read targets LOG_POP,
 * a clk-domain register is accessed while the clk domain is in reset,
-* a log register is accessed while the log is empty, in reset or in MBIST
-  mode,
+* LOG_HEADER, LOG_VECTOR0 to 3 or LOG_POP is accessed while the log is
+  empty, in reset or in MBIST mode (LOG_STATUS is always readable),
 * PATTERN_LENGTH, START_PATTERN or TEST_PATTERNS is written while
   CTRL.ENABLE is 1.
 
-Read data is 0 with an error. Fields not listed read 0, and writes to them
+Read data is 0 with an error. Writes of CTRL.ENABLE during MBIST mode are
+ignored without an error. After ``rst_n`` rises, accesses to clk registers
+end with an error for up to 8 pclk cycles, until the bridge is up again.
+After ``preset_n`` alone an access to a clk register may wait a few cycles
+longer than usual. Fields not listed read 0, and writes to them
 are ignored. While ``preset_n`` is low ``apb_pready`` is low.
 
 5.2 Register map
@@ -329,7 +342,7 @@ The fields are:
    READ_POSITION       8:0      read word; 30:16 read pattern
    LOAD_POSITION       8:0      load word; 30:16 load pattern; 31 mask beat next
    LOC_CTRL            0        ENABLE
-   LOC_CTRL            5:4      PASS (g)
+   LOC_CTRL            5:4      PASS (g); bits 6:4 at 16 channels, where a sweep has 8 passes
    LOG_STATUS          9:0      records in the log
    LOG_STATUS          16       log in reset or in MBIST mode
    LOG_HEADER          31:0     record bits 159:128 of the oldest record
@@ -337,6 +350,7 @@ The fields are:
    FAIL_COUNT[i]       31:0     counters of chains 4i+3 to 4i, one byte each, chain 4i lowest
    LOC_RESULT, 8c      27:16    LAST of channel c; 11:0 FIRST
    LOC_RESULT, 8c+4    31       unused in this pass; 22:16 chain; 11:0 COUNT
+   LOC_RESULT          all      channels at or above LOCATOR_CHANNELS read 0 without error
    ==================  =======  ===============================================================
 
 The six counters saturate at 0xFFFF_FFFF. A CLEAR in the same cycle as an
@@ -422,6 +436,11 @@ selected macro fails if any read differs from the expected word. The run
 takes fewer than 40,000 clk cycles from the rising edge of START in the clk
 domain to STATUS showing both passes done.
 
+The data backgrounds are all zeros and all ones. Every macro's BIST enable
+follows MBIST mode whatever the macro select. The B pass starts when the A
+pass ends, and a new START clears both done bits. Leaving MBIST mode during a
+run aborts it. The log is held in reset for the whole of MBIST mode.
+
 On leaving MBIST mode both store halves are empty and the log is emptied.
 Software must arm the unit again.
 
@@ -447,7 +466,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 
 SCAN_CTRL and MBIST_CTRL capture their current value and update on
 Update-DR. Macro select bit k enables macro k, and a run with no macro
-selected ends at once with every done bit set. Scan mode holds every macro
+selected ends at once with every done bit set. SCAN_CTRL and MBIST_CTRL take
+their new value on the falling edge of ``tck`` in Update-DR, and
+Test-Logic-Reset, reached by ``trst_n`` or by ``tms``, clears scan mode and
+MBIST mode. ``tdo`` is 0 outside the shift states, since the block has no
+tri-state output. Scan mode holds every macro
 disabled, holds the internal resets inactive, and lets ``scan_en`` control
 the clock gates and the scan multiplexers.
 
