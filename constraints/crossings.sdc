@@ -1,0 +1,38 @@
+# ============================================================================
+# crossings.sdc  Bounds between asynchronous clocks
+# ============================================================================
+
+# Every crossing is synchronized at its receiving end. Its data path is
+# bounded by the faster of the two periods, and it has no hold check.
+
+# ---------------------------------------------------------------- tck
+# MBIST controls from the TAP into clk, mode and start through synchronizers
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# Synchronized crossing, no hold relation
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# MBIST status from clk into the TAP's status synchronizers
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# Synchronized crossing, no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# MBIST mode from the TAP into the pclk synchronizers
+set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks pclk]
+# Synchronized crossing, no hold relation
+set_false_path -hold -from [get_clocks tck] -to [get_clocks pclk]
+# MBIST status from pclk into the TAP's status synchronizers
+set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks tck]
+# Synchronized crossing, no hold relation
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks tck]
+
+# ---------------------------------------------------------------- clk and pclk
+# In scan shift both clocks come from one tester edge and are timed as one
+# synchronous pair, so only the other modes bound them as a crossing.
+if {$sdu_mode ne "shift"} {
+    # Log write pointer and register bridge requests into pclk
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    # Synchronized crossing, no hold relation
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    # Log read pointer and register bridge into clk
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    # Synchronized crossing, no hold relation
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}

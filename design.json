@@ -1,0 +1,47 @@
+{
+  "top": "sdu",
+  "files": [
+    "rtl/sdu_pkg.sv",
+    "rtl/sdu_sync.sv",
+    "rtl/sdu_reset_sync.sv",
+    "rtl/sdu_clock_gate.sv",
+    "rtl/sdu_sram_sp512x64.sv",
+    "rtl/sdu_sram_tp512x32.sv",
+    "rtl/sdu_locator.sv",
+    "rtl/sdu_slice.sv",
+    "rtl/sdu_store_ctrl.sv",
+    "rtl/sdu_reduce.sv",
+    "rtl/sdu_capture.sv",
+    "rtl/sdu_regs.sv",
+    "rtl/sdu_apb.sv",
+    "rtl/sdu_mbist.sv",
+    "rtl/sdu_tap.sv",
+    "rtl/sdu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "preset_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sdu_tb",
+    "files": ["tb/sdu_model.sv", "tb/sdu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/sdu_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/sdu/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_clocks_per_shift", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,179 @@
+# ============================================================================
+# floorplan.tcl  Outline, macro columns, pins, scan flops and grid
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc constraints/flow.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site  CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# ---------------------------------------------------------------- outline
+# The core holds the synthesized cells and the 13 macros at 54%, as a 4:1
+# strip. Its size follows the netlist until RTL freeze.
+set target_utilization 0.54
+set aspect             4.0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [snap_near [expr {sqrt($core_area / $aspect)}] $row_height]
+set core_width  [snap_near [expr {$aspect * $core_height}] $site_width]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+          $cell_area $macro_area $core_width $core_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Margins are whole sites and rows, so rows and tracks stay in step
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' own grid (0.48 across, 0.42 up) route faster than
+# the layers' pitches on Metal1 to Metal5.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+apply_design_settings
+
+# ---------------------------------------------------------------- columns
+# West to east: TAP band, slices 0 and 1, centre column, slices 2 and 3.
+# A slice column is as wide as its store macros.
+set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set log_master   RM_IHPSG13_2P_512x32_c2_bm_bist
+set db           [ord::get_db]
+set store_width  [expr {[[$db findMaster $store_master] getWidth] / double($dbu)}]
+set store_height [expr {[[$db findMaster $store_master] getHeight] / double($dbu)}]
+set log_width    [expr {[[$db findMaster $log_master] getWidth] / double($dbu)}]
+set log_height   [expr {[[$db findMaster $log_master] getHeight] / double($dbu)}]
+
+set tap_band    60.0
+set east_band   20.0
+set centre_width [expr {$log_width + 40.0}]
+set gap [expr {($core_width - $tap_band - $east_band - 4 * $store_width - $centre_width) / 4.0}]
+if {$gap < 20.0} {
+    error "floorplan: column gaps of [format %.1f $gap] um are too narrow"
+}
+set column_x(0)    $tap_band
+set column_x(1)    [expr {$column_x(0) + $store_width + $gap}]
+set centre_x       [expr {$column_x(1) + $store_width + $gap}]
+set column_x(2)    [expr {$centre_x + $centre_width + $gap}]
+set column_x(3)    [expr {$column_x(2) + $store_width + $gap}]
+
+# North to south in each slice: chain band, half 0, channel, half 1, log,
+# south band. Half 1 sits right on the log macro, whose pins face away.
+set stack_gap 10.0
+set free [expr {$core_height - 2 * $store_height - $log_height - $stack_gap}]
+set south_band [expr {0.33 * $free}]
+set channel    [expr {0.48 * $free}]
+set log_y      $south_band
+set half1_y    [expr {$log_y + $log_height + $stack_gap}]
+set half0_y    [expr {$half1_y + $store_height + $channel}]
+
+# ---------------------------------------------------------------- macros
+# Store macros by slice and half, log macros by slice, from their names
+# (with the netlist's escapes removed)
+set store_name {g_slice\[(\d)\]\..*g_half\[([01])\]\.u_store\.}
+set log_name   {g_slice\[(\d)\]\..*u_log\.}
+set halo 40.0
+
+proc place_at {inst x y orientation} {
+    global margin_x margin_y site_width row_height
+    set x [expr {$margin_x + [snap_near $x $site_width]}]
+    set y [expr {$margin_y + [snap_near $y $row_height]}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+set placed 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name   [string map {\\ ""} [$inst getName]]
+    if {$master eq $store_master && [regexp $store_name $name -> slice half]} {
+        # Half 0 faces south and half 1 north, so both read into the channel
+        if {$half == 0} {
+            place_at $inst $column_x($slice) $half0_y R0
+        } else {
+            place_at $inst $column_x($slice) $half1_y MX
+        }
+    } elseif {$master eq $log_master && [regexp $log_name $name -> slice]} {
+        place_at $inst [expr {$column_x($slice) + ($store_width - $log_width) / 2}] $log_y R0
+    } elseif {$master eq $log_master} {
+        # Header lane of the log, in the centre column beside the slice logs
+        place_at $inst [expr {$centre_x + ($centre_width - $log_width) / 2}] $log_y R0
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "floorplan: no place for macro $name ($master)"
+    } else {
+        continue
+    }
+    set keepout [expr {round($halo * $dbu)}]
+    odb::dbBox_create $inst $keepout $keepout $keepout $keepout
+    incr placed
+}
+if {$placed != 13} {
+    error "floorplan: placed $placed macros, expected 13"
+}
+
+# Rows stop at the keep-out around every macro. Pieces under 50 um go, so
+# that every row left crosses a TopMetal1 strap of each rail (45.6 um apart).
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 50
+
+# ---------------------------------------------------------------- pins
+# Signals on Metal2 at the long edges and on Metal3 at the west edge
+for {set slice 0} {$slice < 4} {incr slice} {
+    set x0 [expr {$margin_x + $column_x($slice) + 10.0}]
+    set x1 [expr {$margin_x + $column_x($slice) + $store_width - 10.0}]
+    set lo [expr {32 * $slice}]
+    set hi [expr {32 * $slice + 31}]
+    place_pin_row [bus_bits chain_resp $lo $hi] north Metal2 $x0 $x1
+    place_pin_row [bus_bits load_data $lo $hi]  south Metal2 $x0 $x1
+}
+
+set centre_x0 [expr {$margin_x + $centre_x + 40.0}]
+set centre_x1 [expr {$margin_x + $centre_x + $centre_width - 40.0}]
+place_pin_row {chain_shift clk rst_n} north Metal2 $centre_x0 $centre_x1
+
+set south_centre [concat \
+    {load_valid load_ready status_fail status_store_ready status_log_full} \
+    {apb_psel apb_penable apb_pwrite} [bus_bits apb_paddr 0 11] [bus_bits apb_pwdata 0 31] \
+    {pclk preset_n} \
+    [bus_bits apb_prdata 0 31] {apb_pready apb_pslverr}]
+place_pin_row $south_centre south Metal2 $centre_x0 $centre_x1
+
+set west [concat {tck trst_n tms tdi tdo scan_en} [bus_bits scan_in 0 15] [bus_bits scan_out 0 15]]
+place_pin_row $west west Metal3 [expr {$margin_y + 0.25 * $core_height}] [expr {$margin_y + 0.75 * $core_height}]
+
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] has no place on the edges"
+    }
+}
+
+write_def $build_dir/2_1_floorplan.def
+
+# ---------------------------------------------------------------- scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# ---------------------------------------------------------------- power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+write_db  $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def
