@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sdu #(
-  parameter int LOCATOR_CHANNELS = 32
+  parameter int LOCATOR_CHANNELS = 16
 ) (
   // Core clock
   input  logic         clk,

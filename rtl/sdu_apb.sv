@@ -172,6 +172,7 @@ module sdu_apb (
   logic [31:0] respond_data;
   logic        pop_now;
   logic [2:0]  lane_q;
+  logic [7:0][31:0] lane_words;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,6 +255,9 @@ module sdu_apb (
     end
   end
 
+  // Lanes 5 to 7 do not exist and read as zero
+  assign lane_words = {96'd0, log_b_dout};
+
   // ==========================================================================
   // Response
   // ==========================================================================
@@ -294,7 +298,7 @@ module sdu_apb (
       end
       LOG_DATA: begin
         respond_now  = 1'b1;
-        respond_data = log_b_dout[lane_q];
+        respond_data = lane_words[lane_q];
       end
       default: begin
         respond_now = 1'b0;
