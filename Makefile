@@ -12,7 +12,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
 SETUP     := flow/$(DESIGN)/setup.tcl $(FLOW_LIB)
 
-.PHONY: synth floorplan place cts ci-flow equiv clean FORCE
+.PHONY: synth floorplan place cts ci ci-flow equiv clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -108,6 +108,11 @@ ci-flow: place
 	    echo "ci-flow: unconstrained endpoints or clocks"; exit 1; fi
 	$(call run_logged,$(CHECK_CMD),$(BUILD_DIR)/check_floorplan.log)
 	@grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_floorplan.log
+
+# Every landing check, with a tally
+ci:
+	@mkdir -p build/signoff
+	bash scripts/run_ci.sh
 
 # ================================================================ equivalence
 equiv: $(BUILD_DIR)/3_place.odb

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci.sh  Landing checks with a pass and fail tally
+# ============================================================================
+set -uo pipefail
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "==== $name"
+    local start=$(date +%s)
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== $name: PASS in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "==== $name: FAIL in $(( $(date +%s) - start )) s"
+    fi
+}
+
+# Sign-off verdicts other than PASS, OPEN or PARTIAL fail the step
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/sdu.toml --out "$out" "$@" | tee "$out.txt"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+# ---------------------------------------------------------------- tools present
+step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; do command -v $tool >/dev/null || { echo "missing: $tool"; exit 1; }; done'
+
+# ---------------------------------------------------------------- RTL and bench
+step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench
+
+# ---------------------------------------------------------------- flow
+step flow make ci-flow
+step equivalence make equiv
+step signoff-early signoff_step build/signoff/ci-early --early build/sdu/3_place.def
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
