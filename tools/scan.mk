@@ -1,0 +1,61 @@
+# ============================================================================
+# scan.mk  Scan stitch trial, chain check and shift simulation
+# ============================================================================
+
+BUILD_DIR    ?= build/sdu
+LAYOUT_EXE   ?= laypnr
+SIM_EXE      ?= poppy
+
+SCAN_DIR     ?= build/scan
+SCAN_THREADS ?= 4
+SCAN_SEED    ?= 1
+
+# Inputs of the check and the simulation: the trial's by default, the
+# final layout's when given on the command line
+SCAN_DEF     ?= $(SCAN_DIR)/3_place_scan.def
+SCAN_NETLIST ?= $(SCAN_DIR)/3_place_scan.v
+SCAN_CHAINS  ?= $(SCAN_DIR)/sdu.scan_chains
+SCAN_SIM_DIR ?= $(SCAN_DIR)/sim
+
+# ---------------------------------------------------------------- commands
+SCAN_LAYOUT_CMD = BUILD_DIR=$(SCAN_DIR) THREADS=$(SCAN_THREADS) \
+                  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(SCAN_THREADS)
+
+# The simulator runs the kit's cell models without their timing
+SCAN_SIM_CMD    = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top scan_shift_tb
+
+# A view from the flow platform where it has one, as the layout reads them
+scan_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1) \
+                                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/*/lef/$(1)))
+SCAN_LEFS = $(call scan_view,sg13g2_stdcell.lef) \
+            $(call scan_view,RM_IHPSG13_1P_512x64_c2_bm_bist.lef) \
+            $(call scan_view,RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+
+SCAN_STITCH_INPUTS := flow/sdu/scan_stitch.tcl flow/sdu/setup.tcl $(wildcard flow/lib/*.tcl) \
+                      $(wildcard constraints/*.sdc) $(wildcard rtl/*.sv)
+
+.PHONY: scan-stitch-test scan-check scan-sim
+
+# ---------------------------------------------------------------- stitch trial
+# A copy of the placed database is stitched and legalized in SCAN_DIR
+scan-stitch-test: $(SCAN_DIR)/3_place_scan.odb
+
+$(SCAN_DIR)/3_place.odb: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SCAN_DIR)/3_place_scan.odb: $(SCAN_DIR)/3_place.odb $(SCAN_STITCH_INPUTS)
+	@echo "scan stitch -> $(SCAN_DIR)/scan_stitch.log"
+	@start=$$(date +%s); \
+	if $(SCAN_LAYOUT_CMD) flow/sdu/scan_stitch.tcl > $(SCAN_DIR)/scan_stitch.log 2>&1; then \
+	    grep "^scan stitch:" $(SCAN_DIR)/scan_stitch.log; echo "  done in $$(( $$(date +%s) - start )) s"; \
+	else tail -30 $(SCAN_DIR)/scan_stitch.log; echo "  failed, see $(SCAN_DIR)/scan_stitch.log"; exit 1; fi
+
+# ---------------------------------------------------------------- checks
+scan-check:
+	python3 scripts/check_scan_chains.py --def $(SCAN_DEF) --chains $(SCAN_CHAINS) \
+	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl
+
+scan-sim:
+	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) \
+	    sh scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)
