@@ -7,6 +7,7 @@ BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include tools/scan.mk
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
@@ -60,7 +61,8 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/floorplan.tcl,$(BUILD_DIR)/2_floorplan.log)
 
 # ================================================================ placement
-PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/place.tcl
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/place.tcl \
+                flow/$(DESIGN)/scan_stitch.tcl $(RTL_FILES)
 
 $(BUILD_DIR)/3_place.hash: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))

@@ -14,6 +14,11 @@ buffer_ports -inputs -outputs
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density 0.60
 
+# ---------------------------------------------------------------- scan chains
+# Chains are ordered on the legalized global placement; the stitch also
+# buffers scan_en and writes the chain description
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design

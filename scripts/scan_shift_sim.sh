@@ -1,0 +1,65 @@
+#!/bin/sh
+# ============================================================================
+# scan_shift_sim.sh  Scan shift simulation through every chain
+# ============================================================================
+
+set -u
+
+fail() {
+    echo "scan shift: FAIL $*"
+    exit 1
+}
+
+[ $# -eq 3 ] || fail "usage: $0 NETLIST CHAIN_DESCRIPTION WORK_FOLDER"
+netlist=$1
+chains=$2
+work=$3
+here=$(cd "$(dirname "$0")/.." && pwd)
+
+# SCAN_SIM_CMD is the simulator's command line up to its file list, which
+# must exit non-zero on an error
+[ -n "${SCAN_SIM_CMD:-}" ] || fail "SCAN_SIM_CMD names no simulator"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -s "$netlist" ] || fail "no netlist $netlist"
+[ -s "$chains" ] || fail "no chain description $chains"
+mkdir -p "$work" || fail "cannot make $work"
+
+# ---------------------------------------------------------------- chain lengths
+awk '$1 == "chain" { printf "%x\n", $6 }' "$chains" > "$work/lengths.hex"
+count=$(wc -l < "$work/lengths.hex")
+[ "$count" -eq 16 ] || fail "$chains describes $count chains, not 16"
+
+# ---------------------------------------------------------------- file list
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cat > "$work/files.f" <<EOF
++define+FUNCTIONAL
+$cells/sg13g2_udp.v
+$cells/sg13g2_stdcell.v
+$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$memories/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$netlist
+$here/tests/scan/scan_shift_tb.sv
+EOF
+while read -r file; do
+    case $file in
+        +*) ;;
+        *) [ -s "$file" ] || fail "missing $file" ;;
+    esac
+done < "$work/files.f"
+
+# ---------------------------------------------------------------- run
+seed=${SCAN_SEED:-1}
+start=$(date +%s)
+# shellcheck disable=SC2086
+$SCAN_SIM_CMD -f "$work/files.f" +lengths="$work/lengths.hex" +seed="$seed" > "$work/sim.log" 2>&1
+status=$?
+echo "scan shift: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
+sed -n '/^chain  length/,/^SCAN SHIFT/p' "$work/sim.log"
+grep -E '^chain [0-9]+: ' "$work/sim.log" | head -20
+
+[ $status -eq 0 ] || fail "the simulator exited with status $status"
+grep -q '^SCAN SHIFT PASS' "$work/sim.log" || fail "no pass line in $work/sim.log"
+echo "scan shift: PASS"
