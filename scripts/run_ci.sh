@@ -41,6 +41,9 @@ step signoff-function signoff_step build/signoff/ci-function --only lock,design,
 # ---------------------------------------------------------------- flow
 step flow make ci-flow
 step equivalence make equiv
+placed="SCAN_DEF=build/sdu/3_place.def SCAN_NETLIST=build/sdu/3_place.v SCAN_CHAINS=build/sdu/sdu.scan_chains SCAN_DIR=build/sdu/scan"
+step scan-chains make scan-check $placed
+step scan-shift make scan-sim $placed
 step signoff-early signoff_step build/signoff/ci-early --early build/sdu/3_place.def
 
 echo "failed steps:${failures:- none}"
