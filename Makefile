@@ -8,6 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/sim.mk
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
