@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_x_tb.sv  Four-state check of the outputs after reset
+// reset_x_tb.sv  Four-state check of the outputs at and after reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -99,6 +99,24 @@ module reset_x_tb;
     expect_known("apb_prdata", apb_prdata, 32);
   endtask
 
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    apb_psel    <= 1'b1;
+    apb_pwrite  <= 1'b1;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do @(posedge pclk); while (apb_pready !== 1'b1);
+    if (apb_pslverr !== 1'b0) begin
+      errors++;
+      $display("RESET X: APB write to %h ended with an error", address);
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+  endtask
+
   // ---------------------------------------------------------------- sequence
   // The resets are held for their minimum lengths with the clocks running;
   // the port registers must then be known, during and after reset
@@ -127,6 +145,33 @@ module reset_x_tb;
       @(posedge tck);
       expect_known("tdo", {31'd0, tdo}, 1);
     end
+
+    // Arm the unit, then assert rst_n between clk edges. The port registers
+    // must hold their values until the next rising edge of clk.
+    apb_write(12'h004, 32'h1);
+    repeat (20) @(negedge clk);
+    if (load_ready !== 1'b1 || status_log_full !== 1'b0) begin
+      errors++;
+      $display("RESET X: armed unit shows load_ready %b and status_log_full %b", load_ready, status_log_full);
+    end
+    @(posedge clk);
+    #2.0;
+    rst_n = 1'b0;
+    #1.5;
+    checks++;
+    if (load_ready !== 1'b1 || status_log_full !== 1'b0) begin
+      errors++;
+      $display("RESET X: rst_n changed load_ready or status_log_full between clk edges at %0t", $time);
+    end
+    @(posedge clk);
+    #0.5;
+    checks++;
+    if (load_ready !== 1'b0 || status_log_full !== 1'b1) begin
+      errors++;
+      $display("RESET X: the clk edge after rst_n left load_ready %b and status_log_full %b", load_ready, status_log_full);
+    end
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b1;
 
     if (errors == 0) begin
       $display("RESET X PASS: %0d checks", checks);
