@@ -1,0 +1,27 @@
+.. ============================================================================
+.. index.rst  Table of layout runs of sdu
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Each row is one run of the flow on the commit named, at the stage that it
+reached. Slack is in ns at the slow corner (setup) and the fast corner
+(hold), in the func mode unless the record says otherwise. Area is the
+standard-cell count and the utilization of the core. A dash marks a figure
+that the stage does not give. The records beside this file explain the runs
+that decided something.
+
+.. table:: Runs
+
+   ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
+   Run   Commit    Stage        WNS      TNS    Hold     Overflow  DRC    Cells, util.      Record
+   ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
+   01    61e1cfb   placement    +0.545   0      -0.61    -         -      34,054, 57%       01_first_placement
+   02    d918c77   placement    +0.796   0      -0.63    -         -      29,665, 57%       02_locator_size
+   03    f547e8a   placement    +0.795   0      -0.63    -         -      29,939, 57%       03_scan_stitch
+   ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
+
+Hold before the clock tree is read with ideal clocks and is repaired after
+the tree is built.
