@@ -16,11 +16,11 @@ Two placements compared the counts:
    Channels  Synth cells     Placed cells    Passes    WNS
    ========  ==============  ==============  ========  ======
    32        25,825          34,054          4         +0.545
-   16        21,700 (est.)   29,665          8         +0.796
+   16        22,600          29,665          8         +0.796
    ========  ==============  ==============  ========  ======
 
 16 channels come nearest the planned 30,000 cells as placed, so
 LOCATOR_CHANNELS is 16, and a full sweep takes 8 passes. The synthesized
-count at 16 channels is estimated from the per-channel figure. The same run
+count at 16 channels is 22,600 with 0.445 mm2 of standard cells. The same run
 bounded the log readout multiplexer in the RTL, after which the equivalence
 job passed without treating open reads as don't-care.
