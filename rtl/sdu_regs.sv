@@ -235,21 +235,25 @@ module sdu_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      local_q        <= 32'd0;
-      slice_q        <= 32'd0;
-      error_q        <= 1'b0;
-      response_data  <= 32'd0;
-      response_error <= 1'b0;
+      local_q <= 32'd0;
+      slice_q <= 32'd0;
+      error_q <= 1'b0;
     end else begin
       local_q <= local_data;
       slice_q <= slice_data[0] | slice_data[1] | slice_data[2] | slice_data[3];
       if (busy && step == 2'd0) begin
         error_q <= write_error;
       end
-      if (busy && step == 2'd3) begin
-        response_error <= error_q;
-        response_data  <= (error_q | op_write) ? 32'd0 : (op_addr[9:7] == 3'd0 ? local_q : slice_q);
-      end
+    end
+  end
+
+  // The response is held data for the APB clock, which may still sample it
+  // after rst_n has asserted here. It has no reset, so a reset cannot change
+  // it under an acknowledge that is already crossing.
+  always_ff @(posedge clk) begin
+    if (busy && step == 2'd3) begin
+      response_error <= error_q;
+      response_data  <= (error_q | op_write) ? 32'd0 : (op_addr[9:7] == 3'd0 ? local_q : slice_q);
     end
   end
 
