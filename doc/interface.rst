@@ -131,9 +131,13 @@ fall up to two beats early.
 words from the read position on are loaded, less a strobe taken in the same
 cycle (a word written in a cycle counts from the next), or every word up to the end of the
 final pattern is loaded. The final pattern is START_PATTERN+TEST_PATTERNS-1
-when TEST_PATTERNS is not 0. The margin of 6 words covers one strobe inside
+when TEST_PATTERNS is not 0, and must not pass pattern number 0x7FFF (use 0
+for a test that does). The margin of 6 words covers one strobe inside
 the unit and the controller's reaction time (section 3.6), so a controller
-that obeys the flag never causes an underrun.
+that obeys the flag never causes an underrun. Because the load runs at most
+one pattern ahead, a pattern of fewer than 6 shifts can hold the flag low
+until the final pattern is loaded. Tests of more than two patterns therefore
+use patterns of at least 6 shifts.
 
 3.3 Compare and record
 ----------------------
@@ -226,12 +230,12 @@ A controller that halts on the flag as stated never loses a record.
 4 Chain-integrity locator
 =========================
 
-The locator has LOCATOR_CHANNELS channels (32), LOCATOR_CHANNELS/4 in each
-slice. Channel c belongs to slice s = c div M with j = c mod M, where M =
+The locator has LOCATOR_CHANNELS channels (16 as built, from 16 to 64 by
+the parameter), LOCATOR_CHANNELS/4 in each slice. Channel c belongs to slice s = c div M with j = c mod M, where M =
 LOCATOR_CHANNELS/4. In pass g (LOC_CTRL.PASS) it watches chain 32s + j + gM.
 Where j + gM is 32 or more, the channel is unused in that pass: it records
 nothing and reports itself unused. A sweep of all 128 chains takes
-ceil(32/M) passes (4 at 32 channels).
+ceil(32/M) passes (8 at 16 channels, 4 at 32).
 
 Setting LOC_CTRL.ENABLE from 0 to 1 clears every channel's results and the
 locator's strobe index. While ENABLE is 1, every taken strobe (underruns
@@ -307,7 +311,7 @@ are ignored. While ``preset_n`` is low ``apb_pready`` is low.
    0x114       LOG_VECTOR3       RO      pclk    bits 127:96
    0x118       LOG_POP           WO      pclk
    0x200-27C   FAIL_COUNT[0:31]  RO      clk     0
-   0x400-5FC   LOC_RESULT        RO      clk     0
+   0x400-5FC   LOC_RESULT        RO      clk     FIRST and LAST 4095
    ==========  ================  ======  ======  =========================================
 
 The fields are:
@@ -385,7 +389,9 @@ the far side of every crossing that the domain owns.
              (80 ns), clocks     ``load_ready`` stays low and ``status_log_full`` high until
              running             software arms the unit again. Strobes are dropped. The log
                                  is emptied. APB accesses to clk registers end with an
-                                 error, including one already waiting in the bridge.
+                                 error. One already waiting in the bridge ends with
+                                 an error, or with its data where the clk side had
+                                 performed it before the reset.
    preset_n  4 pclk cycles       pclk domain to reset. The log is emptied. While the log is
              (80 ns), clocks     in reset, and until both pointers are out of reset again,
              running             ``status_log_full`` is high and arriving records are dropped
@@ -398,13 +404,20 @@ The chip's DMA and test controller do not see a reset of this block. After
 ``rst_n`` alone, software re-arms the unit at a pattern boundary:
 
 1. Abort the test controller and the DMA.
-2. Write START_PATTERN with the number of the pattern to repeat, and write
-   CTRL.ENABLE to 1.
+2. Write PATTERN_LENGTH, TEST_PATTERNS and LOC_CTRL again, since ``rst_n``
+   returned them to their reset values. Write START_PATTERN with the number of
+   the pattern to repeat, and write CTRL.ENABLE to 1.
 3. Restart the DMA at word 0 of that pattern, then restart the controller at
    shift 0 of the same pattern.
 
 The controller cannot reach a pattern boundary by itself while
 ``status_log_full`` is high, so it must be aborted rather than run on.
+
+``load_ready`` falls at the first clk edge after ``rst_n`` falls. A beat
+transferred at that edge is lost, which the re-arm procedure covers. After
+``trst_n`` rises the TAP leaves Test-Logic-Reset only from the third rising
+edge of ``tck``, since its reset is released through a two-stage
+synchronizer, so a TAP host keeps ``tms`` high for two edges first.
 
 7 MBIST
 =======

@@ -12,6 +12,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# ---------------------------------------------------------------- power
+# The all-fail burst of the workload run is the heavier functional load
+[power]
+workload = "test=workload,seed=1"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
