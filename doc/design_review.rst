@@ -22,9 +22,9 @@ exercises the failing case. Runs are those of the top-level testbench
    ====  ========  ==========================================================  ==========================================================  =========================
    R1    high      At one strobe every two clocks a freed half gets only as    The expected beat is held and written with its mask as one  run bubbles, run workload
                    many write cycles as it needs, so the last mask write       word, so a half is written in alternate cycles. Loading is
-                   meets the prefetch of word 0 and strobe 0 compares against  tracked per word, reads take the port first, read registers
-                   a stale word without any flag.                              carry a valid bit and a strobe without valid data is an
-                                                                               underrun.
+                   meets the prefetch of word 0 and strobe 0 compares against  tracked per word, reads take the port first, the read
+                   a stale word without any flag.                              registers carry a valid bit and a strobe without valid
+                                                                               data is an underrun.
    R2    high      MBIST mode rises at a random phase while the store is       MBIST mode is synchronized into clk and pclk, with a        run mbist
                    written every cycle. Traffic stays live during the march,   quiesce step on entry and exit. On exit both store halves
                    and afterwards the store reads all zeros.                   are empty and the log is emptied.
@@ -36,13 +36,13 @@ exercises the failing case. Runs are those of the top-level testbench
                                                                                Records that still arrive are counted as lost.
    R5    high      The MBIST power load averaged over both passes is a third   Each power window covers only its own load, bounded by      power runs of sign-off
                    of the parallel A pass, so the grid is under-designed.      FIGURE lines of the testbench.
-   R6    medium    At 48 channels a channel watches a chain in the next slice  A channel whose chain lies outside its slice is unused in   run locator
-                   or beyond chain 127.                                        that pass and says so.
+   R6    medium    At 48 channels a channel watches a chain in the next slice  A channel whose chain lies outside its slice is unused in   run locator (RTL at 16,
+                   or beyond chain 127.                                        that pass and says so.                                      model at 32, 48, 64)
    R7    medium    Summary records of clean patterns fill the log and halt     A summary is written only for a pattern with a failing      run log
                    the controller after about 500 patterns.                    shift.
    R8    medium    A chain steps from pclk back to clk with no lockup latch,   A lockup latch at every crossing between clk and pclk in    chain description and
-                   so shift hold fails.                                        either direction and between distant tree branches.         scan shift simulation
-                                                                                                                                           (not yet run)
+                   so shift hold fails.                                        either direction and between distant tree branches, placed  scan chain check, shift
+                                                                               beside the launching flop.                                  hold in sign-off
    C1    high      After rst_n the controller halts on the full flag and can   The re-arm procedure aborts the controller and the DMA and  run rst_core
                    never reach the pattern boundary that re-arming needs.      restarts both at shift 0 of the same pattern.
    C2    high      status_store_ready reflects the word of the strobe just     The flag requires 6 loaded words beyond the read position,  run underrun
@@ -53,9 +53,9 @@ exercises the failing case. Runs are those of the top-level testbench
                                                                                all its words were transferred or discarded.
    C4    medium    In scan capture clk and pclk pulse together from one        Each capture cycle pulses either clk or pclk, never both.   scan shift simulation
                    tester edge with unmatched trees, so short paths between    The rule is in the interface specification and the          and capture rule in the
-                   the domains race and good parts fail.                       integration notes.                                          chain description
-                                                                                                                                           (not yet run)
-   C5    medium    Asynchronous assertion of rst_n changes load_ready and the  Port output registers have no asynchronous reset and take   run rst_core, run rst_min
-                   status flags between clock edges, inside the receiving      their reset values at the next edge of their clock.
+                   the domains race and good parts fail.                       integration notes.                                          notes (rule only; no
+                                                                                                                                           capture test yet)
+   C5    medium    Asynchronous assertion of rst_n changes load_ready and the  Port output registers have no asynchronous reset and take   four-state reset
+                   status flags between clock edges, inside the receiving      their reset values at the next edge of their clock.         simulation, run rst_core
                    logic's sampling window.
    ====  ========  ==========================================================  ==========================================================  =========================

@@ -19,13 +19,13 @@ The block has three clock domains, each with its own active-low reset.
 
 .. table:: Clock domains
 
-   ======  =======  ========  ==========  =======================================
-   Clock   Reset    Period    Frequency   Logic
-   ======  =======  ========  ==========  =======================================
-   clk     rst_n    8.333 ns  120 MHz     store, compare, capture, locator, registers, MBIST of every A port
-   pclk    preset_n 20 ns     50 MHz      APB, log readout, MBIST of the log B ports
-   tck     trst_n   50 ns     20 MHz      TAP
-   ======  =======  ========  ==========  =======================================
+   ======  ========  ========  ==========  =======================================
+   Clock   Reset     Period    Frequency   Logic
+   ======  ========  ========  ==========  =======================================
+   clk     rst_n     8.333 ns  120 MHz     store, compare, capture, locator, registers, MBIST of every A port
+   pclk    preset_n  20 ns     50 MHz      APB, log readout, MBIST of the log B ports
+   tck     trst_n    50 ns     20 MHz      TAP
+   ======  ========  ========  ==========  =======================================
 
 The clocks are asynchronous to each other in functional use. In scan shift
 clk and pclk both run at 40 ns from one tester edge.

@@ -125,14 +125,14 @@ Sign-off closes four modes.
 
 .. table:: Modes
 
-   ======  =========================  =======================================================
-   Mode    Clocks (ns)                Case analysis
-   ======  =========================  =======================================================
-   func    clk 8.333, pclk 20, tck 50 scan mode 0, scan enable 0, MBIST mode 0
-   shift   clk 40, pclk 40, tck 50    scan mode 1, scan enable 1
-   mbist   clk 8.333, pclk 20, tck 50 MBIST mode 1 on the synchronizer outputs, scan mode 0
-   tap     clk 8.333, pclk 20, tck 50 scan enable 0 only
-   ======  =========================  =======================================================
+   ======  ============================  =======================================================
+   Mode    Clocks (ns)                   Case analysis
+   ======  ============================  =======================================================
+   func    clk 8.333, pclk 20, tck 50    scan mode 0, scan enable 0, MBIST mode 0
+   shift   clk 40, pclk 40, tck 50       scan mode 1, scan enable 1
+   mbist   clk 8.333, pclk 20, tck 50    MBIST mode 1 on the synchronizer outputs, scan mode 0
+   tap     clk 8.333, pclk 20, tck 50    scan enable 0 only
+   ======  ============================  =======================================================
 
 Scan mode is a static test control from a TAP register, set before the tester
 stops the functional clocks. MBIST mode passes through synchronizers into clk
