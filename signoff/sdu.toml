@@ -1,5 +1,11 @@
-include = "signoff/sdu.limits.toml"
+# The power load is a variant: the all-fail burst (load = burst) or the
+# parallel MBIST A pass (-D load=mbist), each in a window of its own
+include = ["signoff/sdu.limits.toml", "signoff/sdu_power_$load.toml"]
+
 design = "design.json"
+
+[vars]
+load = "burst"
 
 [files]
 synth = "build/sdu/1_synth.v"
@@ -12,12 +18,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# ---------------------------------------------------------------- power
-# The all-fail burst of the workload run is the heavier functional load
-[power]
-workload = "test=workload,seed=1"
-from_ns = "burst_start_ns"
-to_ns = "burst_end_ns"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
