@@ -499,7 +499,7 @@ module sdu #(
     .mbist_a_done       (a_done),
     .mbist_a_fail       (|a_fail),
     .mbist_b_done       (b_done),
-    .mbist_b_fail       (|b_fail),
+    .mbist_b_fail       (b_fail),
     .shift_count        (shift_count),
     .fail_shifts        (fail_shifts),
     .fail_bits          (fail_bits),

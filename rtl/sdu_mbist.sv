@@ -209,6 +209,13 @@ module sdu_mbist #(
     end
   end
 
-  assign busy = running | draining | start_pending;
+  // Registered, since it crosses to the TAP through a synchronizer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= running | draining | start_pending;
+    end
+  end
 
 endmodule

@@ -40,7 +40,7 @@ module sdu_regs #(
   input  logic                  mbist_a_done,
   input  logic                  mbist_a_fail,
   input  logic                  mbist_b_done,
-  input  logic                  mbist_b_fail,
+  input  logic [4:0]            mbist_b_fail,
 
   // Counters and positions
   input  logic [31:0]           shift_count,
@@ -63,7 +63,7 @@ module sdu_regs #(
   // ==========================================================================
   logic request_sync;
   logic b_done_sync;
-  logic b_fail_sync;
+  logic [4:0] b_fail_sync;
 
   sdu_sync u_sync_request (
     .clk   (clk),
@@ -72,7 +72,7 @@ module sdu_regs #(
     .q     (request_sync)
   );
 
-  sdu_sync #(.WIDTH(2)) u_sync_mbist (
+  sdu_sync #(.WIDTH(6)) u_sync_mbist (
     .clk   (clk),
     .rst_n (rst_n),
     .d     ({mbist_b_done, mbist_b_fail}),
@@ -211,7 +211,7 @@ module sdu_regs #(
   logic [31:0] slice_q;
   logic        error_q;
 
-  assign status_word = {21'd0, mbist_a_fail | b_fail_sync, b_done_sync, mbist_a_done, 3'd0, ~log_up, mbist_block, status_store_ready, status_log_full, enable};
+  assign status_word = {21'd0, mbist_a_fail | (|b_fail_sync), b_done_sync, mbist_a_done, 3'd0, ~log_up, mbist_block, status_store_ready, status_log_full, enable};
 
   always_comb begin
     case (op_addr)
