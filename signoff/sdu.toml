@@ -73,3 +73,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en is low in functional use"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock or clock-tree column"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no writable field lies above bit 15"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n", "trst_n"]
+reason = "asynchronous resets, released by two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.log_alive", "u_capture.log_alive", "u_tap.mbist_mode"]
+reason = "either side's log reset and MBIST mode reset the log through its own synchronizers; MBIST mode also enters each core domain through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_slice.bist_fail", "u_apb.bist_fail", "u_apb.read_gray", "u_apb.request", "u_capture.bist_fail", "u_capture.write_gray", "u_mbist_a.done", "u_mbist_b.done", "u_mbist_a.busy", "u_mbist_b.busy", "u_regs.acknowledge", "u_regs.bridge_up", "u_tap.mbist_start"]
+reason = "single flags, Gray-coded log pointers and bridge handshake levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
+reason = "bridge request, held while its request level crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "bridge response, held while its acknowledge level crosses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist_a.selected"]
+reason = "macro select of the A pass, held from its start to the end of the B pass; the B pass samples it one register after the synchronized end of the A pass"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.mbist_select"]
+reason = "macro select is written with START and held in the TAP for the whole run; each pass samples it after the synchronized START"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scan_mode"]
+reason = "scan mode is set through the TAP before the tester stops the functional clocks"
