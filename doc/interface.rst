@@ -73,7 +73,9 @@ lists the ports of the level ``sdu``.
    ====================  ====  =====  ======  ===============================================
 
 In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` drive
-only the clock gates' test enables. The chains are stitched into the netlist
+only the clock gates' test enables. The tester drives and samples the scan
+ports with 40% of the clk period against clk: 16 ns in scan shift and 3.333 ns
+in the other modes. The chains are stitched into the netlist
 after placement, as the plan describes.
 
 3 Shift compare

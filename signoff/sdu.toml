@@ -67,6 +67,20 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# The tester drives and samples the scan ports with 40% of the clk period:
+# 16 ns in shift, 3.333 ns in the other modes
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist", "tap"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold = { scan_en = 0 }
