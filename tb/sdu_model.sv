@@ -62,10 +62,13 @@ package sdu_model_pkg;
 
   typedef bit [159:0] record_t;
 
+  // known is 0 where a record made in scan mode takes an entry that was not
+  // written since the last log reset
   typedef struct {
     record_t data;
     longint  strobe_cycle;
     bit      summary;
+    bit      known;
   } log_entry_t;
 
   typedef enum int {STROBE_DROPPED, STROBE_UNDERRUN, STROBE_COMPARED} strobe_kind_t;
@@ -177,6 +180,7 @@ package sdu_model_pkg;
     bit        core_in_reset;
     bit        log_in_reset;
     bit        drop_on_full;
+    bit        scan_mode;
 
     // ---------------------------------------------------------------- store
     int         load_pattern;
@@ -218,12 +222,19 @@ package sdu_model_pkg;
     // ---------------------------------------------------------------- log
     log_entry_t log_queue [$];
 
+    // Contents of the log's circular buffer, counted from the entry that the
+    // first record after a log reset takes
+    record_t    slot_data  [LOG_DEPTH];
+    bit         slot_known [LOG_DEPTH];
+    int         write_slot;
+
     function new(int channel_count = 32);
       channels = channel_count;
       reset_core();
       reset_log();
       mbist_mode = 0;
       drop_on_full = 0;
+      scan_mode = 0;
     endfunction
 
     // ==========================================================================
@@ -249,11 +260,18 @@ package sdu_model_pkg;
       clear_counters();
       clear_pattern_totals();
       clear_locator();
-      log_queue.delete();
+      reset_log();
     endfunction
 
     function void reset_log();
       log_queue.delete();
+      forget_log_slots();
+    endfunction
+
+    // After a log reset the entry that the next record takes is not known
+    function void forget_log_slots();
+      write_slot = 0;
+      for (int i = 0; i < LOG_DEPTH; i++) slot_known[i] = 0;
     endfunction
 
     function void clear_counters();
@@ -306,7 +324,7 @@ package sdu_model_pkg;
       mbist_mode  = 0;
       half_tag[0] = -1;
       half_tag[1] = -1;
-      log_queue.delete();
+      reset_log();
     endfunction
 
     // ==========================================================================
@@ -355,12 +373,15 @@ package sdu_model_pkg;
         return legal;
       end
 
+      // Scan mode holds the store macros disabled, so the word keeps its old contents
       half = load_pattern & 1;
       if (linear(load_pattern, load_word) >= linear(read_pattern, read_word) && half_tag[half] == load_pattern) begin
-        word_expected[half][load_word] = held_expected;
-        word_mask[half][load_word]     = data;
-        word_mask_cycle[half][load_word]     = at_cycle;
-        word_loaded[half][load_word]   = 1;
+        if (!scan_mode) begin
+          word_expected[half][load_word] = held_expected;
+          word_mask[half][load_word]     = data;
+        end
+        word_mask_cycle[half][load_word] = at_cycle;
+        word_loaded[half][load_word]     = 1;
       end
       load_mask_next = 0;
       if (load_word >= int'(pattern_length)) begin
@@ -443,16 +464,23 @@ package sdu_model_pkg;
       return result;
     endfunction
 
-    // Returns 1 when the record is kept
+    // Returns 1 when the record is kept. In scan mode the log macros are
+    // disabled: the record takes its entry, which keeps its old contents.
     function bit push_record(record_t data, longint at_cycle, bit summary);
       log_entry_t entry;
       if (log_in_reset || (drop_on_full && log_queue.size() >= LOG_DEPTH)) begin
         lost_records = add_saturate(lost_records, 1);
         return 0;
       end
-      entry.data    = data;
+      if (!scan_mode) begin
+        slot_data[write_slot]  = data;
+        slot_known[write_slot] = 1;
+      end
+      entry.data         = slot_data[write_slot];
+      entry.known        = slot_known[write_slot];
       entry.strobe_cycle = at_cycle;
-      entry.summary = summary;
+      entry.summary      = summary;
+      write_slot         = (write_slot + 1) % LOG_DEPTH;
       log_queue.push_back(entry);
       return 1;
     endfunction

@@ -140,7 +140,7 @@ module sdu_tb;
   longint unsigned seed_key = 0;
 
   // ---------------------------------------------------------------- stimulus plan
-  typedef enum int {PLAN_SPARSE, PLAN_CLEAN, PLAN_ALLFAIL, PLAN_LOCATOR} plan_t;
+  typedef enum int {PLAN_SPARSE, PLAN_CLEAN, PLAN_ALLFAIL, PLAN_LOCATOR, PLAN_UNIFORM} plan_t;
   plan_t plan [int];
   int    sparse_permille = 0;
   int    burst_pattern = 0;
@@ -240,10 +240,11 @@ module sdu_tb;
   int      drain_full_every = 0;
 
   // ---------------------------------------------------------------- TAP
-  typedef enum int {HOOK_NONE, HOOK_MBIST_ENTRY, HOOK_MBIST_START, HOOK_MBIST_EXIT} hook_t;
+  typedef enum int {HOOK_NONE, HOOK_MBIST_ENTRY, HOOK_MBIST_START, HOOK_MBIST_EXIT, HOOK_MARK} hook_t;
   hook_t   tap_hook = HOOK_NONE;
   bit      tap_hook_armed = 0;
   realtime mbist_start_time = 0;
+  realtime update_time = 0;
 
   // ==========================================================================
   // Failure report
@@ -299,13 +300,16 @@ module sdu_tb;
     return (word >= 5 && word < 20) || word == 41;
   endfunction
 
+  // A uniform pattern holds the same expected word and mask at every shift
   function automatic bit [127:0] gen_expected(int pattern, int word);
+    if (plan_of(pattern) == PLAN_UNIFORM) return hash128(0, 0, 11);
     return hash128(pattern, word, 1);
   endfunction
 
   function automatic bit [127:0] gen_mask(int pattern, int word);
     bit [127:0] mask;
     if (all_fail_word(pattern, word)) return '0;
+    if (plan_of(pattern) == PLAN_UNIFORM) return hash128(0, 0, 12) & hash128(0, 0, 13);
     mask = hash128(pattern, word, 2) & hash128(pattern, word, 3) & hash128(pattern, word, 4);
     if (plan_of(pattern) == PLAN_LOCATOR) begin
       mask[STUCK_CHAIN]  = 1;
@@ -845,10 +849,13 @@ module sdu_tb;
     if (model.log_queue.size() == 0) fail("the log holds a record that the model never made");
     entry = model.log_queue[0];
     reg_read(ADDR_LOG_HEADER, data, error);
-    if (error || data !== entry.data[159:128])
+    if (!entry.known) begin
+      if (error) fail($sformatf("log record %0d header read ended with an error", records_checked));
+    end
+    else if (error || data !== entry.data[159:128])
       fail($sformatf("log record %0d header 0x%08h (error %b), expected 0x%08h from the strobe at cycle %0d",
                      records_checked, data, error, entry.data[159:128], entry.strobe_cycle));
-    if (full || entry.summary || drain_full_every <= 1 || records_checked % drain_full_every == 0) begin
+    if (entry.known && (full || entry.summary || drain_full_every <= 1 || records_checked % drain_full_every == 0)) begin
       for (int lane = 0; lane < 4; lane++) begin
         reg_read(lanes[lane], data, error);
         if (error || data !== entry.data[32 * lane +: 32])
@@ -1027,6 +1034,7 @@ module sdu_tb;
         suspend_until = cycle + 16;
         flag_checks_off = 1;
       end
+      HOOK_MARK: update_time = $realtime;
       default: ;
     endcase
   endtask
@@ -1321,8 +1329,13 @@ module sdu_tb;
     bit [31:0] data;
     bit        error;
     realtime   a_end_time;
+    realtime   a_seen_time;
+    realtime   a_length;
     realtime   poll_time;
     realtime   done_time;
+    realtime   start_time;
+    realtime   scan_on_time;
+    realtime   scan_off_time;
     int        mbist_cycles;
 
     power_on_reset();
@@ -1353,12 +1366,14 @@ module sdu_tb;
     tap_dr(15, {49'd0, 13'h1FFF, 1'b1, 1'b1}, out_bits, HOOK_MBIST_START);
     if (out_bits[14:0] !== {13'h1FFF, 1'b0, 1'b1})
       fail($sformatf("MBIST_CTRL captured 0x%04h, expected the value written", out_bits[14:0]));
-    a_end_time = mbist_start_time;
+    a_end_time  = mbist_start_time;
+    a_seen_time = 0;
     forever begin
       poll_time = $realtime;
       reg_read(ADDR_STATUS, data, error);
       if (error) fail("STATUS read during MBIST ended with an error");
       if (!data[8]) a_end_time = poll_time;
+      if (data[8] && a_seen_time == 0) a_seen_time = poll_time;
       if (data[8] && data[9]) begin
         done_time = $realtime;
         break;
@@ -1383,6 +1398,38 @@ module sdu_tb;
       if (data[8] && data[9]) break;
     end
     if (!(data[8] && data[9]) || data[10]) fail($sformatf("second MBIST run ended with STATUS 0x%08h", data));
+
+    // A third run with scan mode on in the middle of the fifth element
+    // (down r1 w0), which holds 70 to 90% of the A pass. The writes lost there
+    // leave ones that the last element (up r0) reads on every macro.
+    a_length = (a_end_time + a_seen_time) / 2.0 - mbist_start_time;
+    tap_dr(15, {49'd0, 13'h1FFF, 1'b0, 1'b1}, out_bits);
+    tap_dr(15, {49'd0, 13'h1FFF, 1'b1, 1'b1}, out_bits, HOOK_MARK);
+    start_time = update_time;
+    tap_ir_check(IR_SCAN_CTRL);
+
+    // A one-bit DR scan updates about six tck cycles after it starts
+    scan_on_time = start_time + 0.75 * a_length - 6 * TCK_PERIOD;
+    if ($realtime < scan_on_time) #(scan_on_time - $realtime);
+    tap_dr(1, 1, out_bits, HOOK_MARK);
+    scan_on_time = update_time;
+    scan_off_time = start_time + 0.85 * a_length - 6 * TCK_PERIOD;
+    if ($realtime < scan_off_time) #(scan_off_time - $realtime);
+    tap_dr(1, 0, out_bits, HOOK_MARK);
+    scan_off_time = update_time;
+    $display("scan mode from %0.3f to %0.3f of the A pass", (scan_on_time - start_time) / a_length,
+             (scan_off_time - start_time) / a_length);
+    if (scan_on_time - start_time < 0.72 * a_length || scan_off_time - start_time > 0.88 * a_length)
+      fail("the scan mode window is not inside the fifth March element");
+    for (int i = 0; i < 2000; i++) begin
+      reg_read(ADDR_STATUS, data, error);
+      if (data[8]) break;
+    end
+    if (!data[8] || !data[10]) fail($sformatf("MBIST run with a scan mode window ended with STATUS 0x%08h", data));
+    tap_ir_check(IR_MBIST_STATUS);
+    tap_dr(16, 0, out_bits);
+    if (out_bits[0] !== 1'b1 || out_bits[15:3] !== 13'h1FFF)
+      fail($sformatf("MBIST_STATUS 0x%04h after writes lost in scan mode, expected A done and every macro failing", out_bits[15:0]));
 
     // Exit, with the DMA and the controller still waiting
     tap_ir_check(IR_MBIST_CTRL);
@@ -1497,6 +1544,64 @@ module sdu_tb;
     reg_expect_value(ADDR_LOG_STATUS, 0);
     if (model.log_queue.size() != 0) fail("clean patterns made records");
     check_quiet();
+
+    // Every log entry has been written by now, which the scan mode check needs
+    scan_store_log_check(40);
+  endtask
+
+  // ==========================================================================
+  // Scan mode: store and log macros held disabled
+  // ==========================================================================
+
+  task automatic set_scan_mode(input bit value);
+    bit [63:0] out_bits;
+    tap_ir_check(IR_SCAN_CTRL);
+    tap_dr(1, {63'd0, value}, out_bits);
+    if (out_bits[0] !== model.scan_mode)
+      fail($sformatf("SCAN_CTRL captured %b, expected %b", out_bits[0], model.scan_mode));
+    model.scan_mode = value;
+  endtask
+
+  // Both halves first hold one word and mask at every shift, so a disabled
+  // store macro can only return that word. The loads made in scan mode are
+  // then lost, and so are the log writes: each record takes its log entry,
+  // which still reads the record written there 512 records earlier.
+  task automatic scan_store_log_check(input int start);
+    abort_traffic();
+    reg_write(ADDR_CTRL, 0);
+    plan[start]      = PLAN_UNIFORM;
+    plan[start + 1]  = PLAN_UNIFORM;
+    plan[start + 2]  = PLAN_SPARSE;
+    plan[start + 3]  = PLAN_SPARSE;
+    sparse_permille  = 300;
+    drain_full_every = 1;
+
+    // One word everywhere in both halves
+    arm_unit(31, start, 2);
+    start_dma(start, start + 1);
+    drain_enable = 1;
+    start_controller(start, start + 1, 1);
+    wait_controller_done();
+    drain_all();
+    check_quiet();
+    reg_write(ADDR_CTRL, 0);
+
+    // Loads, compares and records in scan mode
+    set_scan_mode(1);
+    arm_unit(31, start + 2, 2);
+    start_dma(start + 2, start + 3);
+    start_controller(start + 2, start + 3, 1);
+    wait_controller_done();
+    wait_quiet();
+    if (model.log_queue.size() < 32) fail($sformatf("only %0d records made in scan mode", model.log_queue.size()));
+    foreach (model.log_queue[i])
+      if (!model.log_queue[i].known) fail("a log entry used in scan mode was never written before");
+    reg_expect(ADDR_LOG_STATUS);
+    set_scan_mode(0);
+
+    drain_all();
+    check_quiet();
+    reg_write(ADDR_CTRL, 0);
   endtask
 
   // ==========================================================================
@@ -2027,6 +2132,14 @@ module sdu_tb;
     if (kept > 0 && model.log_queue[0].strobe_cycle + RECORD_LATENCY - 1 < release_edge - 20)
       fail("a record that arrived during the log reset was kept");
     model.lost_records = lost;
+
+    // The kept records are the first ones in the log after its reset
+    model.forget_log_slots();
+    foreach (model.log_queue[i]) begin
+      model.slot_data[i]  = model.log_queue[i].data;
+      model.slot_known[i] = 1;
+    end
+    model.write_slot = model.log_queue.size();
   endtask
 
   task automatic run_rst_apb();
