@@ -124,7 +124,11 @@ underrun costs exactly one compare.
 
 ``load_ready`` is high only while the unit is armed, the clk domain is out of
 reset, MBIST mode is off and the load pattern is at most one ahead of the read
-pattern. A half is therefore refilled only after every strobe of its previous
+pattern. Pattern numbers are compared modulo 2^15: with d = (load pattern -
+read pattern) mod 2^15, the load is ahead by d for d from 0 to 16,383, and
+behind for d from 16,384 up, so a load that lags the read by any number of
+patterns up to 16,384 discards words and is never taken for one that runs
+ahead. A half is therefore refilled only after every strobe of its previous
 pattern has passed and every word of that pattern has been transferred or
 discarded. ``load_ready`` looks two beats ahead, so near that limit it may
 fall up to two beats early.
