@@ -22,6 +22,10 @@ package sdu_model_pkg;
   // A mask beat counts for a strobe this many clk edges later or more
   localparam int LOAD_GAP_MIN    = 3;
 
+  // A load that leads the read by this many patterns or more, modulo 2^15,
+  // is behind it
+  localparam int LEAD_BEHIND     = 16384;
+
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -354,8 +358,18 @@ package sdu_model_pkg;
       return enable && !mbist_mode && !core_in_reset && (loaded_ahead() >= margin || end_loaded());
     endfunction
 
+    function int load_lead();
+      return (load_pattern - read_pattern) & 32'h7FFF;
+    endfunction
+
     function bit load_allowed();
-      return enable && !mbist_mode && !core_in_reset && load_pattern <= read_pattern + 1;
+      int lead = load_lead();
+      return enable && !mbist_mode && !core_in_reset && (lead <= 1 || lead >= LEAD_BEHIND);
+    endfunction
+
+    // load_ready may fall early while the load is exactly one pattern ahead
+    function bit load_ready_exact();
+      return !load_allowed() || load_lead() != 1;
     endfunction
 
     // One beat at a clk edge. Returns 0 when the design had no right to take it.

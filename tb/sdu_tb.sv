@@ -16,6 +16,7 @@ module sdu_tb;
   localparam int  APB_WAIT_LIMIT   = 400;
   localparam int  STUCK_CHAIN      = 45;
   localparam int  TOGGLE_CHAIN     = 77;
+  localparam int  LAG_START        = 24576;
 
   localparam bit [3:0] IR_IDCODE       = 4'b0001;
   localparam bit [3:0] IR_SCAN_CTRL    = 4'b0010;
@@ -209,6 +210,9 @@ module sdu_tb;
   int         store_off_run = 0;
   int         full_on_run = 0;
   int         full_off_run = 0;
+  bit         ready_checks_on = 0;
+  int         ready_on_run = 0;
+  int         ready_off_run = 0;
   longint     logreset_from = 0;
   longint     logreset_to = 0;
   bit         uncertain = 0;
@@ -469,9 +473,11 @@ module sdu_tb;
         fail($sformatf("outputs not at their reset values at cycle %0d with rst_n low (ready %b full %b store %b)",
                        k, load_ready, status_log_full, status_store_ready));
       store_on_run = 0; store_off_run = 0; full_on_run = 0; full_off_run = 0;
+      ready_on_run = 0; ready_off_run = 0;
     end
     else if (suspended(k)) begin
       store_on_run = 0; store_off_run = 0; full_on_run = 0; full_off_run = 0;
+      ready_on_run = 0; ready_off_run = 0;
     end
     else begin
       armed = model.enable && !model.mbist_mode && !model.core_in_reset;
@@ -495,6 +501,18 @@ module sdu_tb;
           fail($sformatf("status_log_full low at cycle %0d with %0d free log entries", k, model.log_free()));
         if (full_off_run >= 20 && status_log_full !== 1'b0)
           fail($sformatf("status_log_full high at cycle %0d with %0d free log entries", k, model.log_free()));
+
+        // load_ready against the pattern lead, once settled
+        if (ready_checks_on) begin
+          ready_on_run  = model.load_ready_exact() &&  model.load_allowed() ? ready_on_run + 1 : 0;
+          ready_off_run = model.load_ready_exact() && !model.load_allowed() ? ready_off_run + 1 : 0;
+          if (ready_on_run >= 8 && load_ready !== 1'b1)
+            fail($sformatf("load_ready low at cycle %0d with the load pattern %0d leading the read by %0d modulo 2^15",
+                           k, model.load_pattern, model.load_lead()));
+          if (ready_off_run >= 8 && load_ready !== 1'b0)
+            fail($sformatf("load_ready high at cycle %0d with the load pattern %0d leading the read by %0d modulo 2^15",
+                           k, model.load_pattern, model.load_lead()));
+        end
       end
     end
 
@@ -1796,6 +1814,43 @@ module sdu_tb;
     wait_controller_done();
     drain_all();
     check_quiet();
+
+    // Pattern window of load_ready. With one shift per pattern and no beats
+    // every strobe is an underrun and the read pulls ahead of the load. Past
+    // 16,384 patterns of lag the load counts as ahead, and its lead then
+    // shrinks to 0 as the read wraps round to it.
+    dma_run = 0;
+    reg_write(ADDR_CTRL, 0);
+    configure(0, LAG_START, 0);
+    reg_write(ADDR_CTRL, 3);
+    ready_checks_on = 1;
+    start_controller(LAG_START, LAG_START + 32768, 0);
+    lag_check(16383, 1);
+    lag_check(16384, 1);
+    lag_check(16385, 0);
+    lag_check(32639, 0);
+    lag_check(32766, 0);
+    lag_check(32768, 1);
+    ready_checks_on = 0;
+    check_quiet();
+  endtask
+
+  // Stops the read a number of patterns ahead of the load and checks the flag
+  task automatic lag_check(input int lag, input bit ready);
+    ctl_done         = 0;
+    ctl_stop_pattern = LAG_START + lag;
+    ctl_stop_word    = 0;
+    wait_controller_done();
+    if (model.read_pattern != LAG_START + lag || model.underruns != lag)
+      fail($sformatf("model read pattern %0d with %0d underruns, expected %0d patterns of lag",
+                     model.read_pattern, model.underruns, lag));
+    if (model.load_allowed() != ready)
+      fail($sformatf("model allows a beat %b at a lead of %0d", model.load_allowed(), model.load_lead()));
+    if (load_ready !== ready)
+      fail($sformatf("load_ready is %b with the read %0d patterns ahead of the load (lead %0d), expected %b",
+                     load_ready, lag, model.load_lead(), ready));
+    reg_expect_value(ADDR_UNDERRUNS, lag);
+    reg_expect(ADDR_READ_POSITION);
   endtask
 
   // ==========================================================================
@@ -2546,6 +2601,9 @@ module sdu_tb;
     store_off_run    = 0;
     full_on_run      = 0;
     full_off_run     = 0;
+    ready_checks_on  = 0;
+    ready_on_run     = 0;
+    ready_off_run    = 0;
 
     wait (options_ready);
     rng      = mix64(64'(seed) ^ 64'h5DEE_CE66_D1CE_4E5B);
