@@ -36,7 +36,7 @@ signoff_step() {
 step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; do command -v $tool >/dev/null || { echo "missing: $tool"; exit 1; }; done'
 
 # ---------------------------------------------------------------- RTL and bench
-step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench
+step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
 # ---------------------------------------------------------------- flow
 step flow make ci-flow
