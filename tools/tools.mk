@@ -23,9 +23,14 @@ LAYOUT_VERSION = $(shell $(LAYOUT_EXE) --version 2>&1 | tail -1)
 SDC_MISS_PATTERN := STA-0(3[4-6][0-9]|471)|STA-9730|SDC-002|not found|names nothing|nothing is named|does nothing
 
 # ---------------------------------------------------------------- equivalence
-EQCHECK_CMD     = BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_EXE=$(SYNTH_EXE) EQCHECK_EXE=$(EQCHECK_EXE) \
+EQUIV_CMD       = BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_EXE=$(SYNTH_EXE) EQCHECK_EXE=$(EQCHECK_EXE) \
                   THREADS=$(THREADS) sh tools/eqcheck.sh
-EQCHECK_VERSION = $(shell $(EQCHECK_EXE) --version 2>&1 | head -1)
+EQUIV_VERSION   = $(shell $(EQCHECK_EXE) --version 2>&1 | head -1)
 
 # ---------------------------------------------------------------- pictures and checks in OpenROAD
 OPENROAD_CMD = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+# ---------------------------------------------------------------- GDS merge in KLayout
+KLAYOUT_EXE     ?= klayout
+KLAYOUT_CMD      = QT_QPA_PLATFORM=offscreen $(KLAYOUT_EXE) -b -r
+KLAYOUT_VERSION  = $(shell $(KLAYOUT_EXE) -v 2>&1 | head -1)
