@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Build of the sdu level from RTL to placement
+# Makefile  Build of the sdu level from RTL to GDS and views
 # ============================================================================
 
 DESIGN    := sdu
@@ -13,8 +13,20 @@ include tools/sim.mk
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
 SETUP     := flow/$(DESIGN)/setup.tcl $(FLOW_LIB)
+CORNERS   := slow typ fast
+VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth floorplan place cts ci ci-flow equiv clean FORCE
+# Kit views for the GDS: the flow platform's where it has them, as for layout
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEFS        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+KIT_GDS         := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                   $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+KIT_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
+KIT_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: synth floorplan place cts route eco finish views layout ci ci-flow equiv clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -22,7 +34,13 @@ synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place_func.rpt $(BUILD_DIR)/3_place_mbist.rpt \
            $(BUILD_DIR)/3_place.png
-cts:       $(BUILD_DIR)/4_cts.odb
+cts:       $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.png
+route:     $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.png
+eco:       $(BUILD_DIR)/5_eco.odb
+finish:    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png \
+           $(foreach corner,$(CORNERS),$(BUILD_DIR)/6_final_$(corner).figures)
+views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN).gds
+layout:    cts route eco finish views
 
 # ================================================================ stamps
 # A stage reruns when the hash of its inputs and command line changes, not
@@ -97,6 +115,80 @@ $(BUILD_DIR)/4_cts.hash: $(CTS_INPUTS) FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.hash
 	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/4_cts.log)
 
+# ================================================================ routing
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/route.tcl
+
+$(BUILD_DIR)/5_route.hash: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash
+	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/5_route.log)
+
+# Repair rounds on the extracted routes, for the last violations
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/eco.tcl
+
+$(BUILD_DIR)/5_eco.hash: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.hash
+	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/5_eco.log)
+
+# ================================================================ finish
+FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/finish.tcl
+
+$(BUILD_DIR)/6_final.hash: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash
+	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/finish.tcl,$(BUILD_DIR)/6_final.log)
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(foreach corner,$(CORNERS),$(BUILD_DIR)/6_final_$(corner).spef): \
+    $(BUILD_DIR)/6_final.odb
+	@test -f $@
+
+# Each corner is timed in a session of its own, every mode at once
+CORNER_INPUTS := $(BUILD_DIR)/6_final.odb $(FLOW_LIB) $(SDC_FILES)
+
+$(BUILD_DIR)/6_final_%.figures.hash: $(CORNER_INPUTS) $(BUILD_DIR)/6_final_%.spef FORCE
+	$(call stamp,$(CORNER_INPUTS) $(BUILD_DIR)/6_final_$*.spef,$(LAYOUT_CMD) $* $(LAYOUT_VERSION))
+
+$(BUILD_DIR)/6_final_%.figures: $(BUILD_DIR)/6_final_%.figures.hash
+	$(call run_logged,SDU_STAGE=6_final SDU_CORNER=$* $(LAYOUT_CMD) flow/lib/corner_report.tcl,$(BUILD_DIR)/6_final_$*.rpt)
+
+# GDS of the final DEF with the kit's cell and SRAM layouts
+GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/lib/stream_gds.py $(KIT_LEFS) $(KIT_GDS) $(KIT_LAYER_MAP)
+
+$(BUILD_DIR)/6_final.gds.hash: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),$(KLAYOUT_CMD) $(KLAYOUT_VERSION))
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.hash
+	$(call run_logged,$(KLAYOUT_CMD) flow/lib/stream_gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ \
+	    -rd top=$(DESIGN) -rd layer_map=$(KIT_LAYER_MAP) -rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" \
+	    -rd empty_cells='$(KIT_EMPTY_CELLS)',$(BUILD_DIR)/6_final_gds.log)
+
+# ================================================================ hand-off views
+# One session a corner. The slow one also writes the abstract, the netlist,
+# the constraints and the pin orders.
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(FLOW_LIB) $(SDC_FILES) flow/$(DESIGN)/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib.hash: $(VIEWS_INPUTS) $(BUILD_DIR)/6_final_%.spef FORCE
+	$(call stamp,$(VIEWS_INPUTS) $(BUILD_DIR)/6_final_$*.spef,$(LAYOUT_CMD) $* $(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib.hash
+	$(call run_logged,SDU_CORNER=$* $(LAYOUT_CMD) flow/$(DESIGN)/views.tcl,$(BUILD_DIR)/views_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ================================================================ pictures
+# A picture of each stage from its DEF, for a look at placement and wiring
+$(BUILD_DIR)/%.png.hash: $(BUILD_DIR)/%.odb $(SETUP) flow/$(DESIGN)/image.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/$*.odb $(SETUP) flow/$(DESIGN)/image.tcl,$(OPENROAD_CMD))
+
+$(BUILD_DIR)/4_cts.png $(BUILD_DIR)/5_route.png $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.png.hash
+	$(call run_logged,SDU_STAGE=$* $(OPENROAD_CMD) flow/$(DESIGN)/image.tcl,$(BUILD_DIR)/$*_image.log)
+
 # ================================================================ CI
 CHECK_CMD = FLOORPLAN_DEF=$(BUILD_DIR)/2_1_floorplan.def PLACED_DEF=$(BUILD_DIR)/3_place.def \
             $(OPENROAD_CMD) scripts/check_floorplan.tcl
@@ -119,7 +211,7 @@ ci:
 
 # ================================================================ equivalence
 equiv: $(BUILD_DIR)/3_place.odb
-	$(call run_logged,$(EQCHECK_CMD),$(BUILD_DIR)/equiv.log)
+	$(call run_logged,$(EQUIV_CMD),$(BUILD_DIR)/equiv.log)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,35 +1,68 @@
 # ============================================================================
-# clock.tcl  Clock trees, then setup and hold repair
+# clock.tcl  Clock trees, pclk alignment, setup and hold repair
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib modes.tcl]
+source [file join [file dirname [info script]] .. lib figures.tcl]
 
 read_db $build_dir/3_place.odb
-read_sdc constraints/flow.sdc
+load_modes $repair_modes
 apply_design_settings
 
 # ---------------------------------------------------------------- trees
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters stay at 8
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60
-set_propagated_clock [all_clocks]
+# clk enters at the north centre, pclk at the south centre and tck at the
+# west edge. The builder's upper levels form the trunk along the strip, and
+# its leaves take at most 8 pins, the kit's fanout limit. The SRAMs come out
+# about 0.7 ns ahead of the registers, which serves both their read paths and
+# the hold time of their inputs, so the skew is left unbounded; the registers
+# themselves stay within about 0.2 ns.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8
 
+# ---------------------------------------------------------------- pclk alignment
+# In scan shift clk and pclk come from one tester edge and are timed as one
+# pair. The pclk tree is much shallower than the clk tree, so buffers at its
+# root bring its registers to the mean clk arrival at the slow corner. Without
+# them every pclk to clk path in shift mode misses hold by about 0.5 ns.
+estimate_parasitics -placement
+set clk_arrival  [mean [dict values [lindex [clock_pin_latencies clk slow] 0]]]
+set pclk_arrival [mean [dict values [lindex [clock_pin_latencies pclk slow] 0]]]
+set pclk_port    [get_ports pclk]
+set pin_box      [[lindex [[[ord::get_db_block] findBTerm pclk] getBPins] 0] getBBox]
+set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
+set pclk_x       [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pclk_y       [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu) + 2.0}]
+set added        0
+while {$clk_arrival - $pclk_arrival > 0.05 && $added < 24} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pclk_port] \
+        -buffer_name pclk_delay -net_name pclk_delay -location [list $pclk_x $pclk_y]
+    incr added
+    estimate_parasitics -placement
+    set pclk_arrival [mean [dict values [lindex [clock_pin_latencies pclk slow] 0]]]
+}
+puts [format "pclk alignment: %d buffers, clk %.3f ns, pclk %.3f ns at the slow corner" \
+          $added $clk_arrival $pclk_arrival]
+
+# ---------------------------------------------------------------- constraints on the tree
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_mode_constraints
 
 # ---------------------------------------------------------------- repair
+# Hold gets 0.1 ns in hand for what extraction takes later, most of it at the
+# SRAM inputs, whose hold time at the slow corner is 0.87 ns.
 estimate_parasitics -placement
-# Hold into the SRAMs gets 0.1 ns in hand
-repair_timing -setup -hold -hold_margin 0.1
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
 write_db  $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def
 
+# ---------------------------------------------------------------- figures
 estimate_parasitics -placement
 report_clock_skew -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+write_figures 4_cts [dict create pclk_delay_buffers $added]

@@ -34,7 +34,7 @@ set db         [ord::get_db]
 # latches are chosen. The chains are therefore ordered on legal places.
 detailed_placement
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- procedures
 proc scan_error {message} {
     puts "scan stitch: ERROR $message"
     error "scan stitch: $message"

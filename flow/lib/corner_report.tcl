@@ -1,0 +1,69 @@
+# ============================================================================
+# corner_report.tcl  Final timing of every mode at one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+set stage     $::env(SDU_STAGE)
+set modes     {func shift mbist tap}
+set libraries [lmap library [get_libs *] {get_name $library}]
+
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene $mode -mode $mode -liberty $libraries
+}
+foreach mode $modes {
+    read_spef -corner $mode $build_dir/${stage}_$corner.spef
+}
+
+# ---------------------------------------------------------------- modes
+set figures {}
+foreach mode $modes {
+    set_scene $mode
+    puts "==== $mode at $corner: setup"
+    report_checks -path_delay max -scenes $mode -group_path_count 3 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3
+    puts "==== $mode at $corner: hold"
+    report_checks -path_delay min -scenes $mode -group_path_count 3 -endpoint_path_count 1 -digits 3
+    puts "==== $mode at $corner: limits"
+    report_check_types -scenes $mode -violators -max_slew -max_capacitance -max_fanout -digits 3
+
+    dict set figures setup_wns_$mode [worst_slack -max -scene $mode]
+    dict set figures setup_tns_$mode [total_negative_slack -max -scene $mode]
+    dict set figures hold_wns_$mode  [worst_slack -min -scene $mode]
+    dict set figures hold_tns_$mode  [total_negative_slack -min -scene $mode]
+}
+dict set figures slew_violations        [sta::max_slew_violation_count]
+dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+dict set figures fanout_violations      [sta::max_fanout_violation_count]
+
+# ---------------------------------------------------------------- clocks
+# Latencies from the functional mode; the slowest edge at a register clock
+# pin over all clocks
+set_scene func
+dict for {name value} [clock_figures func] {
+    dict set figures $name $value
+}
+set slowest 0.0
+foreach pin [all_registers -clock_pins] {
+    foreach slew [get_property $pin slew_max] {
+        set slowest [expr {max($slowest, $slew)}]
+    }
+}
+dict set figures clock_pin_slew_max $slowest
+
+set channel [open $build_dir/${stage}_$corner.figures w]
+dict for {name value} $figures {
+    if {[string is double -strict $value] && ![string is integer -strict $value]} {
+        set value [format %.3f $value]
+    }
+    puts $channel [format "%-28s %s" $name $value]
+}
+close $channel
+puts "figures of $stage at $corner:"
+dict for {name value} $figures {
+    puts [format "  %-28s %s" $name $value]
+}

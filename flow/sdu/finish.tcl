@@ -1,0 +1,42 @@
+# ============================================================================
+# finish.tcl  Fill, final checks, final database and parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib modes.tcl]
+source [file join [file dirname [info script]] .. lib figures.tcl]
+source [file join [file dirname [info script]] .. lib parasitics.tcl]
+source [file join [file dirname [info script]] .. lib routing.tcl]
+
+read_db $build_dir/5_eco.odb
+set ::clock_tree_built 1
+load_modes $signoff_modes
+apply_design_settings
+
+# ---------------------------------------------------------------- fill
+# Plain fill cells only: the kit's decap cells break its Metal1 spacing rule
+# (M1.b) beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- checks
+set violations [routing_markers $build_dir/6_final_drc.rpt]
+set antennas   [check_antennas -report_file $build_dir/6_final_antenna.rpt]
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# ---------------------------------------------------------------- final database
+# Written ahead of extraction, as sign-off reads it
+write_db      $build_dir/6_final.odb
+write_def     $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# ---------------------------------------------------------------- parasitics and figures
+extract_corners $build_dir/6_final {slow typ fast}
+write_figures 6_final [dict create drc $violations antenna $antennas]
+
+if {$violations > 0 || $antennas > 0} {
+    error "finish: $violations routing violations and $antennas antenna nets remain"
+}
