@@ -26,7 +26,7 @@ KIT_GDS         := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 KIT_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
 KIT_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: synth floorplan place cts route eco finish views layout ci ci-flow equiv clean FORCE
+.PHONY: synth floorplan place cts route eco finish views layout signoff ci ci-flow equiv clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -203,6 +203,12 @@ ci-flow: place
 	    echo "ci-flow: unconstrained endpoints or clocks"; exit 1; fi
 	$(call run_logged,$(CHECK_CMD),$(BUILD_DIR)/check_floorplan.log)
 	@grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_floorplan.log
+
+# ================================================================ sign-off
+# The whole level from RTL to GDS and views, then the sign-off command on both
+# power loads and the project's own checks of the final layout
+signoff: layout
+	bash scripts/run_signoff.sh
 
 # Every landing check, with a tally
 ci:

@@ -189,7 +189,7 @@ class Design:
         return ("GATE" in pins or "GATE_N" in pins) and "D" in pins and "Q" in pins and "GCLK" not in pins
 
     def is_buffer(self, inst):
-        return re.search(r"_buf_\d+$", self.master_name(inst)) is not None
+        return re.search(r"_(buf_\d+|dlygate\w+)$", self.master_name(inst)) is not None
 
     def is_inverter(self, inst):
         return re.search(r"_inv_\d+$", self.master_name(inst)) is not None

@@ -10,6 +10,10 @@ SCAN_DIR     ?= build/scan
 SCAN_THREADS ?= 4
 SCAN_SEED    ?= 1
 
+# How far a flop may drift out of its planned column; the clock tree and ECO
+# stages legalize again after the stitch
+SCAN_TOLERANCE ?= 10
+
 # Inputs of the check and the simulation: the trial's by default, the
 # final layout's when given on the command line
 SCAN_DEF     ?= $(SCAN_DIR)/3_place_scan.def
@@ -54,7 +58,7 @@ $(SCAN_DIR)/3_place_scan.odb: $(SCAN_DIR)/3_place.odb $(SCAN_STITCH_INPUTS)
 # ---------------------------------------------------------------- checks
 scan-check:
 	python3 scripts/check_scan_chains.py --def $(SCAN_DEF) --chains $(SCAN_CHAINS) \
-	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl
+	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl --tolerance $(SCAN_TOLERANCE)
 
 scan-sim:
 	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) \
