@@ -21,6 +21,8 @@ that decided something.
    01    61e1cfb   placement    +0.545   0      -0.61    -         -      34,054, 57%       01_first_placement
    02    d918c77   placement    +0.796   0      -0.63    -         -      29,665, 57%       02_locator_size
    03    f547e8a   placement    +0.795   0      -0.63    -         -      29,939, 57%       03_scan_stitch
+   04    b93d82c   clock tree   +0.021   0      +0.078   -         -      31,864, 57.9%     04_clock_tree
+   05    b93d82c   final        +1.254   0      +0.078   2 edges   0      33,396, 58.2%     05_first_layout
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
