@@ -10,17 +10,16 @@ Commit b93d82c took the placed block through the clock tree, global and
 detailed routing, a scripted ECO stage and the finish in about four minutes
 on 8 threads. Each stage repairs all four modes at both corners.
 
-.. table:: Figures by stage
+.. table:: Figures by stage (ns, slow corner for setup and skew, fast for hold)
 
-   ===================  ==========  =========  ============  ==========  ========  =====  ======  =====
-   Stage                Setup (ns)  Hold (ns)  clk skew      Port        Overflow  DRC    Cells   Util.
-                                               slow (ns)     offset (ns)
-   ===================  ==========  =========  ============  ==========  ========  =====  ======  =====
-   clock tree           +0.021      +0.078     0.169         0.081       -         -      31,864  57.9%
-   global route         +0.894      +0.099     0.325         0.151       2         -      32,966  58.1%
-   detailed route       +0.518      +0.038     0.292         0.114       2         0      32,967  58.1%
-   ECO and finish       +1.254      +0.078     0.292         0.114       -         0      33,396  58.2%
-   ===================  ==========  =========  ============  ==========  ========  =====  ======  =====
+   ===================  =======  =======  ========  ===========  ========  =====  ======  =====
+   Stage                Setup    Hold     clk skew  Port offset  Overflow  DRC    Cells   Util.
+   ===================  =======  =======  ========  ===========  ========  =====  ======  =====
+   clock tree           +0.021   +0.078   0.169     0.081        -         -      31,864  57.9%
+   global route         +0.894   +0.099   0.325     0.151        2         -      32,966  58.1%
+   detailed route       +0.518   +0.038   0.292     0.114        2         0      32,967  58.1%
+   ECO and finish       +1.254   +0.078   0.292     0.114        -         0      33,396  58.2%
+   ===================  =======  =======  ========  ===========  ========  =====  ======  =====
 
 The +0.021 ns after the tree lies on scan-enable paths that only the flow's
 own constraints time at 120 MHz. The ECO stage took two rounds on extracted

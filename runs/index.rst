@@ -23,6 +23,7 @@ that decided something.
    03    f547e8a   placement    +0.795   0      -0.63    -         -      29,939, 57%       03_scan_stitch
    04    b93d82c   clock tree   +0.021   0      +0.078   -         -      31,864, 57.9%     04_clock_tree
    05    b93d82c   final        +1.254   0      +0.078   2 edges   0      33,396, 58.2%     05_first_layout
+   06    dc97c4b   sign-off     +1.270   0      +0.073   2 edges   0      33,396, 58.2%     06_signoff
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
