@@ -86,7 +86,7 @@ package sdu_model_pkg;
   } strobe_result_t;
 
   // ==========================================================================
-  // Helpers
+  // Utility functions
   // ==========================================================================
 
   function automatic int popcount128(bit [127:0] value);

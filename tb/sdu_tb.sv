@@ -1058,7 +1058,7 @@ module sdu_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic clk_cycles(input int count);
