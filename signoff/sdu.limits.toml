@@ -107,3 +107,9 @@ max = 7
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# Outline fixed at RTL freeze: a 4:1 core at 54% starting utilization
+# (core 4,218.72 um x 1,054.62 um, die 4,238.88 um x 1,069.74 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4535000
