@@ -67,6 +67,14 @@ set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 
 # ---------------------------------------------------------------- outline
+# Fixed at RTL freeze
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+set frozen [expr {abs($core_width - 4218.72) < 0.005 && abs($core_height - 1054.62) < 0.005 &&
+                  abs($die_width - 4238.88) < 0.005 && abs($die_height - 1069.74) < 0.005}]
+verdict $frozen [format "outline core %.2f x %.2f um, die %.2f x %.2f um (frozen 4218.72 x 1054.62, 4238.88 x 1069.74)" \
+                     $core_width $core_height $die_width $die_height]
+
 set ratio [expr {$core_width / $core_height}]
 verdict [expr {abs($ratio - 4.0) <= 0.02}] [format "core outline %.2f x %.2f um, aspect %.3f (4:1)" \
                                                 $core_width $core_height $ratio]

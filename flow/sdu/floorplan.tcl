@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc constraints/flow.sdc
+read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,10 +15,11 @@ set row_height 3.78
 set site_width 0.48
 
 # ---------------------------------------------------------------- outline
-# The core holds the synthesized cells and the 13 macros at 54%, as a 4:1
-# strip. Its size follows the netlist until RTL freeze.
-set target_utilization 0.54
-set aspect             4.0
+# The outline was fixed at RTL freeze: a 4:1 core that held the synthesized
+# cells and the 13 macros at 54%. The starting utilization is reported
+# against it.
+set core_width  4218.72
+set core_height 1054.62
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,9 +31,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap_near [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width  [snap_near [expr {$aspect * $core_height}] $site_width]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
           $cell_area $macro_area $core_width $core_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
