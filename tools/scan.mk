@@ -28,14 +28,13 @@ SCAN_LAYOUT_CMD = BUILD_DIR=$(SCAN_DIR) THREADS=$(SCAN_THREADS) \
 # The simulator runs the kit's cell models without their timing
 SCAN_SIM_CMD    = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top scan_shift_tb
 
-# A view from the flow platform where it has one, as the layout reads them
-scan_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1) \
-                                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/*/lef/$(1)))
-SCAN_LEFS = $(call scan_view,sg13g2_stdcell.lef) \
-            $(call scan_view,RM_IHPSG13_1P_512x64_c2_bm_bist.lef) \
-            $(call scan_view,RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+# Cell views from the flow platform and SRAM views from the kit, as the
+# layout reads them
+SCAN_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-SCAN_STITCH_INPUTS := flow/sdu/scan_stitch.tcl flow/sdu/setup.tcl $(wildcard flow/lib/*.tcl) \
+SCAN_STITCH_INPUTS := flow/sdu/scan_stitch.tcl flow/sdu/scan_enable.tcl flow/sdu/setup.tcl $(wildcard flow/lib/*.tcl) \
                       $(wildcard constraints/*.sdc) $(wildcard rtl/*.sv)
 
 .PHONY: scan-stitch-test scan-check scan-sim
@@ -63,3 +62,16 @@ scan-check:
 scan-sim:
 	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) \
 	    sh scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)
+
+# ---------------------------------------------------------------- capture
+# One capture cycle with scan_en low on the same inputs as the shift
+# simulation, every captured bit checked against the flop's D pin
+CAPTURE_DIR     ?= $(SCAN_DIR)/capture
+CAPTURE_SEED    ?= $(SCAN_SEED)
+CAPTURE_SIM_CMD  = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top capture_tb
+
+.PHONY: scan-capture
+
+scan-capture:
+	CAPTURE_SIM_CMD="$(CAPTURE_SIM_CMD)" CAPTURE_SEED=$(CAPTURE_SEED) \
+	    sh scripts/capture_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CAPTURE_DIR)

@@ -54,7 +54,7 @@ set_design_rules -same_polarity
 
 # ---------------------------------------------------------------- design
 read_rtl -top $design {*}$::env(RTL_FILES)
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/flow.sdc
+read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
 
 # Instantiated clock gates (the cell inside each sdu_clock_gate) stay, also
 # those whose enable is constant
