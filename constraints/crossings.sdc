@@ -24,8 +24,9 @@ set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks pclk] -to [ge
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks tck]
 
 # ---------------------------------------------------------------- clk and pclk
-# In scan shift both clocks come from one tester edge and are timed as one
-# synchronous pair, so only the other modes bound them as a crossing.
+# In scan test both clocks come from one tester edge, for shift and for
+# capture, and are timed as one synchronous pair at the shift clock. Only
+# the other modes bound them as a crossing.
 if {$sdu_mode ne "shift"} {
     # Log write pointer and register bridge requests into pclk
     set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,5 +1,5 @@
 # ============================================================================
-# shift.sdc  Scan shift mode
+# shift.sdc  Scan shift and capture mode
 # ============================================================================
 
 set sdu_mode shift
@@ -10,8 +10,9 @@ source [file join $here test_controls.sdc]
 # ---------------------------------------------------------------- case analysis
 # Scan mode is on, set through the TAP before the tester stops the clocks
 set_case_analysis 1 $scan_mode_pins
-# Scan enable is high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable stays free, so that both the shift paths and the capture
+# paths are timed at the shift clock. Capture may pulse clk and pclk
+# together from one tester edge.
 
 # ---------------------------------------------------------------- ports and crossings
 source /opt/signoff/sdc.tcl

@@ -2,10 +2,10 @@
 # modes.tcl  Timing modes and scenes of the layout stages
 # ============================================================================
 
-# Repair sees the flow constraints (functional, with scan enable free) and
-# the three test modes, each at both corners. The first mode keeps the
+# Repair sees the functional mode and the three test modes, each at both
+# corners. Scan enable is timed in the shift mode, at the shift clock. The first mode keeps the
 # corners' own scenes (slow, fast); the others get scenes of their own.
-set repair_modes  {flow shift mbist tap}
+set repair_modes  {func shift mbist tap}
 set signoff_modes {func shift mbist tap}
 
 proc corner_libraries {corner} {

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/2_floorplan.odb
-read_sdc constraints/flow.sdc
+read_sdc constraints/func.sdc
 apply_design_settings
 
 # ---------------------------------------------------------------- ports
