@@ -8,20 +8,10 @@ set design     sdu
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/sdu"}]
 set macros     {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
-# Views come from the flow platform where it has them, as sign-off reads
-# them there; the two-port SRAM is only in the kit.
+source [file join [file dirname [info script]] .. lib kit.tcl]
+
 proc view {folder file} {
-    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/$folder/$file
-    if {[file exists $platform]} {
-        return $platform
-    }
-    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    foreach library {sg13g2_stdcell sg13g2_sram} {
-        if {[file exists $kit/$library/$folder/$file]} {
-            return $kit/$library/$folder/$file
-        }
-    }
-    error "no view $folder/$file"
+    kit_view $folder $file
 }
 
 # ---------------------------------------------------------------- corners
