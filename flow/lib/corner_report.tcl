@@ -55,6 +55,10 @@ foreach pin [all_registers -clock_pins] {
 }
 dict set figures clock_pin_slew_max $slowest
 
+# ---------------------------------------------------------------- scan enable
+set_scene shift
+set figures [dict merge $figures [scan_enable_figures] [scan_enable_window]]
+
 set channel [open $build_dir/${stage}_$corner.figures w]
 dict for {name value} $figures {
     if {[string is double -strict $value] && ![string is integer -strict $value]} {

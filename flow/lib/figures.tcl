@@ -101,8 +101,8 @@ proc placement_figures {} {
     dict create cells $cells cell_area_um2 $area utilization_pct [expr {100.0 * ($area + $macro_area) / $core_area}]
 }
 
-# Buffers and inverters of the scan enable tree behind its port, and the
-# largest fanout among its nets
+# Buffers, inverters and delay cells of the scan enable tree behind its
+# port, its depth in cells, and the largest fanout among its nets
 proc scan_enable_figures {} {
     set block   [ord::get_db_block]
     set nets    [list [[$block findBTerm scan_en] getNet]]
@@ -119,7 +119,8 @@ proc scan_enable_figures {} {
                 }
                 incr loads
                 set master [[$iterm getInst] getMaster]
-                if {[string match *_buf_* [$master getName]] || [string match *_inv_* [$master getName]]} {
+                if {[string match *_buf_* [$master getName]] || [string match *_inv_* [$master getName]] ||
+                    [string match *_dlygate* [$master getName]]} {
                     incr buffers
                     foreach output [[$iterm getInst] getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -136,6 +137,50 @@ proc scan_enable_figures {} {
         }
     }
     dict create scan_en_buffers $buffers scan_en_depth $depth scan_en_max_fanout $largest
+}
+
+# Delay of the scan enable tree from its port to the loads that it enables,
+# early and late, over every load. Only the shift mode leaves scan_en free.
+proc scan_enable_window {} {
+    set block [ord::get_db_block]
+    set port  [get_ports scan_en]
+    set early_port [get_property $port arrival_min_rise]
+    set late_port  [get_property $port arrival_max_rise]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set early {}
+    set late {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match *_buf_* $master] || [string match *_inv_* $master] || [string match *_dlygate* $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                    continue
+                }
+                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                foreach edge {rise fall} {
+                    lappend early [expr {[get_property $pin arrival_min_$edge] - $early_port}]
+                    lappend late  [expr {[get_property $pin arrival_max_$edge] - $late_port}]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $early] == 0} {
+        error "scan enable window: no loads behind scan_en"
+    }
+    dict create scan_en_loads [expr {[llength $early] / 2}] \
+        scan_en_delay_early_min [tcl::mathfunc::min {*}$early] scan_en_delay_early_max [tcl::mathfunc::max {*}$early] \
+        scan_en_delay_late_min [tcl::mathfunc::min {*}$late] scan_en_delay_late_max [tcl::mathfunc::max {*}$late]
 }
 
 # The worst setup path at the slow corner and the worst hold path at the

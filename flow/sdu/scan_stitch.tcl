@@ -12,7 +12,7 @@ if {$scan_alone} {
         set_thread_count $::env(THREADS)
     }
     read_db $build_dir/3_place.odb
-    read_sdc constraints/flow.sdc
+    read_sdc constraints/func.sdc
     apply_design_settings
     set scan_block [ord::get_db_block]
 }
@@ -519,8 +519,9 @@ puts "scan stitch: $lockup_count lockup latches"
 puts "scan stitch: wrote $scan_chains_file"
 
 # ---------------------------------------------------------------- scan enable and chain nets
-# scan_en reaches every scan flop and clock gate, and the chain nets cross
-# columns, so both get buffers here.
+# scan_en gets its spine and column trees, and the chain nets that cross
+# columns get buffers from repair.
+source [file join [file dirname [info script]] scan_enable.tcl]
 global_connect
 estimate_parasitics -placement
 repair_design
