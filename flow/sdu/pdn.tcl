@@ -13,10 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- rails and top straps
 # Metal1 rails tie straight to vertical TopMetal1 straps. Nothing is drawn
-# on TopMetal2, which belongs to the chip.
+# on TopMetal2, which belongs to the chip. The straps are 2.4 um wide: every
+# via stack from a rail is as wide as its strap, and under 4 um straps the
+# stacks blocked nine Metal2 and Metal4 tracks, so the gcells below them ran
+# out of vertical capacity where logic is dense. The drop stays far below
+# its limit at this width.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 45.6 -offset 10.0 -spacing 18.8
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.4 -pitch 45.6 -offset 10.8 -spacing 20.4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ---------------------------------------------------------------- macro grid
@@ -34,16 +38,92 @@ pdngen
 # The horizontal Metal5 straps are laid in a second pass on the finished
 # grid. With rails, Metal5 and TopMetal1 in one grid the grid builder takes
 # every Metal1 rail between two Metal5 straps for an unconnected channel and
-# stops. Each strap sits between two rails.
+# stops. Each strap sits between two rails. A pair every 60.48 um carries
+# the current along the strip from the five taps with the drop far below its
+# limit.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 30.24 -offset 8.35 -spacing 12.92
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 60.48 -offset 8.35 -spacing 28.04
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 define_pdn_grid -existing -name existing
 add_pdn_connect -grid existing -layers {Metal5 TopMetal1}
 
 pdngen
+
+# ---------------------------------------------------------------- channels
+# The channels between the macro rows carry the wide horizontal buses to the
+# log and store macros, so the straps there are taken out with their vias
+# and keep every Metal5 track for routing. The straps across the macro rows
+# carry the current along the strip.
+proc macro_rows {block} {
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend bands [list [$box yMin] [$box yMax]]
+        }
+    }
+    set rows {}
+    foreach band [lsort -integer -index 0 $bands] {
+        lassign $band y0 y1
+        if {[llength $rows] > 0 && $y0 <= [lindex $rows end 1] + 20000} {
+            lset rows end 1 [expr {max([lindex $rows end 1], $y1)}]
+        } else {
+            lappend rows [list $y0 $y1]
+        }
+    }
+    return $rows
+}
+
+proc in_rows {rows y} {
+    foreach row $rows {
+        if {$y >= [lindex $row 0] && $y <= [lindex $row 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set block   [ord::get_db_block]
+set metal5  [[ord::get_db_tech] findLayer Metal5]
+set rows    [macro_rows $block]
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set spans {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDX] > [$box getDY]} {
+                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {![in_rows $rows $middle]} {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+            }
+        }
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[$via getBottomLayer] ne $metal5} {
+                continue
+            }
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach span $spans {
+                if {$middle >= [lindex $span 0] && $middle <= [lindex $span 1]} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+}
+puts "power grid: $removed Metal5 strap pieces taken out of the channels"
 
 # ---------------------------------------------------------------- supply taps
 # Each rail gets five block pins on TopMetal1, on the straps nearest to five
