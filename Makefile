@@ -9,6 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include tools/scan.mk
 include tools/sim.mk
+include mk/model.mk
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
@@ -16,13 +17,14 @@ SETUP     := flow/$(DESIGN)/setup.tcl $(FLOW_LIB)
 CORNERS   := slow typ fast
 VIEWS_DIR := $(BUILD_DIR)/views
 
-# Kit views for the GDS: the flow platform's where it has them, as for layout
+# Kit views for the GDS: cells and technology from the flow platform, as for
+# layout, and the SRAMs from the kit itself
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_LEFS        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-                   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+                   $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 KIT_GDS         := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-                   $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 KIT_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
 KIT_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -81,7 +83,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 
 # ================================================================ placement
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/place.tcl \
-                flow/$(DESIGN)/scan_stitch.tcl $(RTL_FILES)
+                flow/$(DESIGN)/scan_stitch.tcl flow/$(DESIGN)/scan_enable.tcl $(RTL_FILES)
 
 $(BUILD_DIR)/3_place.hash: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
@@ -168,8 +170,8 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.hash
 
 # ================================================================ hand-off views
 # One session a corner. The slow one also writes the abstract, the netlist,
-# the constraints and the pin orders.
-VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(FLOW_LIB) $(SDC_FILES) flow/$(DESIGN)/views.tcl
+# the chain description, the constraints and the pin orders.
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/$(DESIGN).scan_chains $(FLOW_LIB) $(SDC_FILES) flow/$(DESIGN)/views.tcl
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib.hash: $(VIEWS_INPUTS) $(BUILD_DIR)/6_final_%.spef FORCE
 	$(call stamp,$(VIEWS_INPUTS) $(BUILD_DIR)/6_final_$*.spef,$(LAYOUT_CMD) $* $(LAYOUT_VERSION))
