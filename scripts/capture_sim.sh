@@ -1,0 +1,324 @@
+#!/bin/sh
+# ============================================================================
+# capture_sim.sh  Scan capture simulation on a netlist
+# ============================================================================
+
+set -u
+
+fail() {
+    echo "SCAN CAPTURE: FAIL $*"
+    exit 1
+}
+
+[ $# -eq 3 ] || fail "usage: $0 NETLIST CHAIN_DESCRIPTION WORK_FOLDER"
+netlist=$1
+chains=$2
+work=$3
+here=$(cd "$(dirname "$0")/.." && pwd)
+python=${PYTHON_EXE:-python3}
+
+# CAPTURE_SIM_CMD is the simulator's command line up to its file list, which
+# must exit non-zero on an error
+[ -n "${CAPTURE_SIM_CMD:-}" ] || fail "CAPTURE_SIM_CMD names no simulator"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -s "$netlist" ] || fail "no netlist $netlist"
+[ -s "$chains" ] || fail "no chain description $chains"
+mkdir -p "$work" || fail "cannot make $work"
+rm -f "$work/cells.txt" "$work/capture_refs.svh" "$work/sim.log" "$work/excluded.txt"
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models="$cells/sg13g2_stdcell.v $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+
+# ---------------------------------------------------------------- cell table
+# The netlist is read once to check the chain order against the stitched scan
+# paths, to find the clock gate of each flop, and to trace each functional D
+# input back to its source registers, macros and ports. The testbench gets a
+# table of the flops and an include file with a hierarchical reference to the
+# D and Q pins of each flop and to the enable of each clock gate.
+# shellcheck disable=SC2086
+"$python" - "$netlist" "$chains" "$work" $models <<'EOF' || fail "cannot build the cell table from $netlist and $chains"
+import re
+import sys
+
+netlist_path, chains_path, work = sys.argv[1:4]
+model_paths = sys.argv[4:]
+
+
+def stop(text):
+    print(f"capture table: {text}")
+    sys.exit(1)
+
+
+# ---------------------------------------------------------------- output pins
+outputs = {}
+for path in model_paths:
+    with open(path) as model:
+        text = model.read()
+    for module in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", text, re.S | re.M):
+        pins = set()
+        for declaration in re.finditer(r"\boutput\b\s*(?:wire|reg)?\s*(?:\[[^\]]*\])?\s*([^;]*);", module.group(2)):
+            pins.update(name.strip() for name in declaration.group(1).split(","))
+        outputs[module.group(1)] = pins
+
+# ---------------------------------------------------------------- netlist
+with open(netlist_path) as source:
+    text = source.read()
+token = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|\[[^\]]*\]|[(){}.,;]")
+words = token.findall(text[text.index(");") + 2:])
+instances = {}
+index = 0
+while index < len(words):
+    word = words[index]
+    if word == "endmodule":
+        break
+    if word in ("input", "output", "inout", "wire"):
+        index = words.index(";", index) + 1
+        continue
+    cell, name = word, words[index + 1]
+    if words[index + 2] != "(" or cell not in outputs:
+        stop(f"cannot read the netlist at {cell} {name}")
+    index += 3
+    pins = {}
+    while words[index] != ")":
+        if words[index] == ",":
+            index += 1
+            continue
+        pin = words[index + 1]
+        index += 3
+        nets = []
+        while words[index] != ")":
+            if words[index] not in "{},":
+                nets.append(words[index])
+            index += 1
+        pins[pin] = nets
+        index += 1
+    instances[name] = (cell, pins)
+    index += 2
+
+driver = {}
+for name, (cell, pins) in instances.items():
+    for pin, nets in pins.items():
+        if pin in outputs.get(cell, ()):
+            for net in nets:
+                driver[net] = (name, pin)
+
+
+def kind(name):
+    return instances[name][0]
+
+
+def walk(net, through_latches=False):
+    """Source of a net through buffers, inverters and optionally lockup latches."""
+    inverted = 0
+    latches = []
+    while net in driver:
+        name, _ = driver[net]
+        cell, pins = instances[name]
+        if re.match(r"sg13g2_(buf|dlygate)", cell):
+            net = pins["A"][0]
+        elif cell.startswith("sg13g2_inv"):
+            net = pins["A"][0]
+            inverted ^= 1
+        elif through_latches and cell.startswith("sg13g2_dllrq"):
+            latches.append(name)
+            net = pins["D"][0]
+        else:
+            return name, inverted, latches
+    return net, inverted, latches
+
+
+def clock_of(net):
+    """Clock port and clock gate behind a clock pin."""
+    gate = None
+    while net in driver:
+        name, _ = driver[net]
+        cell, pins = instances[name]
+        if cell.startswith("sg13g2_slgcp"):
+            if gate is not None:
+                stop(f"two clock gates in series at {name}")
+            gate = name
+            net = pins["CLK"][0]
+        elif re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+            net = pins["A"][0]
+        else:
+            stop(f"clock net {net} is driven by {cell} {name}")
+    return net, gate
+
+
+sequential = re.compile(r"sg13g2_(sdfrbpq|dfrbpq|dllrq|slgcp)")
+
+
+def cone(net):
+    """Registers, macros and ports that a net depends on within one cycle."""
+    seen = set()
+    stack = [net]
+    registers = set()
+    macro = False
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in driver:
+            continue
+        name, _ = driver[net]
+        cell, pins = instances[name]
+        if cell.startswith("RM_"):
+            macro = True
+        elif sequential.match(cell):
+            registers.add(name)
+        else:
+            for pin, nets in pins.items():
+                if pin not in outputs[cell]:
+                    stack.extend(nets)
+    return registers, macro
+
+
+# ---------------------------------------------------------------- chains
+chains = []
+with open(chains_path) as description:
+    for line in description:
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "end":
+            continue
+        if fields[0] == "chain":
+            chains.append({"length": int(fields[5]), "cells": []})
+            continue
+        if not chains or len(fields) != 4 or fields[0] not in ("flop", "lockup"):
+            stop(f"cannot read the chain description line: {line.strip()}")
+        instance = re.sub(r"\\(.)", r"\1", fields[3])
+        name = "\\" + instance if "\\" + instance in instances else instance
+        if name not in instances:
+            stop(f"{instance} of the chain description is not in the netlist")
+        chains[-1]["cells"].append((fields[0], fields[1], name))
+if len(chains) != 16:
+    stop(f"{len(chains)} chains described, not 16")
+
+# ---------------------------------------------------------------- flops
+flops = []
+domain = {}
+for number, chain in enumerate(chains):
+    previous = f"scan_in[{number}]"
+    lockups = []
+    position = 0
+    for cell_kind, clock, name in chain["cells"]:
+        pins = instances[name][1]
+        root, gate = clock_of(pins["CLK" if cell_kind == "flop" else "GATE_N"][0])
+        if root != clock:
+            stop(f"{name} is clocked from {root}, described as {clock}")
+        domain[name] = clock
+        if cell_kind == "lockup":
+            lockups.append(name)
+            continue
+        if not kind(name).startswith("sg13g2_sdfrbpq"):
+            stop(f"{name} is a {kind(name)}, not a scan flop")
+        source, inverted, latches = walk(pins["SCD"][0], through_latches=True)
+        if source != previous or latches != lockups or inverted:
+            stop(f"chain {number}: {name} shifts from {source}, described after {previous}")
+        enable, inverted, _ = walk(pins["SCE"][0])
+        if enable != "scan_en" or inverted:
+            stop(f"{name} takes its scan enable from {enable}")
+        flops.append({"chain": number, "position": position, "name": name, "clock": clock, "gate": gate})
+        previous = name
+        lockups = []
+        position += 1
+    source, inverted, latches = walk(f"scan_out[{number}]", through_latches=True)
+    if source != previous or latches != lockups or inverted:
+        stop(f"scan_out[{number}] is driven from {source}, described from {previous}")
+    if position != chain["length"]:
+        stop(f"chain {number} lists {position} flops, its header {chain['length']}")
+
+for name, (cell, pins) in instances.items():
+    if cell.startswith("sg13g2_dfrbpq"):
+        domain[name] = clock_of(pins["CLK"][0])[0]
+
+# ---------------------------------------------------------------- cones
+gates = sorted({flop["gate"] for flop in flops if flop["gate"]})
+gate_number = {name: number for number, name in enumerate(gates)}
+flop_number = {flop["name"]: number for number, flop in enumerate(flops)}
+other = {"clk": "pclk", "pclk": "clk"}
+sources = set()
+for flop in flops:
+    pins = instances[flop["name"]][1]
+    registers, flop["macro"] = cone(pins["D"][0])
+    flop["crossing"] = 0
+    if any(domain.get(register) == other[flop["clock"]] for register in registers):
+        flop["crossing"] = 1 if flop["clock"] == "pclk" else 2
+    # A first synchronizer stage, ungated and fed straight from a register of
+    # the other domain, gets the complement of that register's bit loaded
+    flop["source"] = -1
+    flop["invert"] = 0
+    source, inverted, _ = walk(pins["D"][0])
+    if flop["crossing"] and flop["gate"] is None and source in flop_number and domain[source] == other[flop["clock"]]:
+        flop["source"] = flop_number[source]
+        flop["invert"] = inverted
+        sources.add(source)
+for flop in flops:
+    if flop["source"] >= 0 and flop["name"] in sources:
+        stop(f"{flop['name']} is both the source and the target of a forced crossing")
+
+# ---------------------------------------------------------------- outputs
+with open(f"{work}/cells.txt", "w") as table:
+    table.write(f"cells {len(flops)} gates {len(gates)}\n")
+    for number, name in enumerate(gates):
+        _, macro = cone(instances[name][1]["GATE"][0])
+        table.write(f"gate {number} {int(macro)} {name.lstrip(chr(92))}\n")
+    for number, flop in enumerate(flops):
+        gate = gate_number[flop["gate"]] if flop["gate"] else -1
+        table.write(f"flop {number} {flop['chain']} {flop['position']} {gate} {int(flop['macro'])} "
+                    f"{flop['crossing']} {flop['source']} {flop['invert']} {flop['name'].lstrip(chr(92))}\n")
+
+
+def reference(name, pin):
+    return f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+
+
+with open(f"{work}/capture_refs.svh", "w") as refs:
+    for number, flop in enumerate(flops):
+        refs.write(f"assign cell_d[{number}] = {reference(flop['name'], 'D')};\n")
+        refs.write(f"assign cell_q[{number}] = {reference(flop['name'], 'Q')};\n")
+    for number, name in enumerate(gates):
+        refs.write(f"assign gate_open[{number}] = {reference(name, 'GATE')} | {reference(name, 'SCE')};\n")
+
+forced = sum(1 for flop in flops if flop["source"] >= 0)
+print(f"capture table: {len(flops)} flops in {len(chains)} chains, {len(gates)} clock gates, "
+      f"{sum(flop['macro'] for flop in flops)} flops with a macro in their D cone, "
+      f"{sum(1 for flop in flops if flop['crossing'])} crossing flops, {forced} of them loaded to change")
+EOF
+
+# ---------------------------------------------------------------- file list
+cat > "$work/files.f" <<EOF
++define+FUNCTIONAL
++incdir+$work
+$cells/sg13g2_udp.v
+$cells/sg13g2_stdcell.v
+$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$memories/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$netlist
+$here/tests/capture/capture_tb.sv
+EOF
+while read -r file; do
+    case $file in
+        +*) ;;
+        *) [ -s "$file" ] || fail "missing $file" ;;
+    esac
+done < "$work/files.f"
+
+# ---------------------------------------------------------------- run
+seed=${CAPTURE_SEED:-1}
+start=$(date +%s)
+# shellcheck disable=SC2086
+$CAPTURE_SIM_CMD -f "$work/files.f" +cells="$work/cells.txt" +seed="$seed" > "$work/sim.log" 2>&1
+status=$?
+echo "scan capture: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
+sed -n '/^chain  length/,/^CAPTURE /p' "$work/sim.log" | grep -v '^excluded '
+grep -E '^(crossing (clk|pclk)|load|mismatch|unexplained|forced) ' "$work/sim.log" | head -60
+grep '^excluded ' "$work/sim.log" > "$work/excluded.txt"
+echo "scan capture: $(wc -l < "$work/excluded.txt") excluded flops listed in $work/excluded.txt"
+
+[ $status -eq 0 ] || fail "the simulator exited with status $status, log $work/sim.log"
+result=$(grep '^CAPTURE PASS: ' "$work/sim.log") || fail "no pass line in $work/sim.log"
+echo "SCAN CAPTURE: PASS ${result#CAPTURE PASS: }"
