@@ -23,11 +23,34 @@ proc routing_markers {report} {
     return $count
 }
 
-# Gcell edges over their adjusted capacity, as the global router's
-# congestion report lists them
-proc congested_edges {report} {
-    set channel [open $report]
-    set count [regexp -all -line {^violation type: .* congestion} [read $channel]]
+# Global route with its overflow: the tracks over capacity in the router's
+# final report, and the gcell edges short of tracks. The router writes its
+# congestion report only when an edge is short, so an old copy is removed
+# first, and the final report must be found in the captured log.
+proc routed_overflow {report args} {
+    global build_dir
+    file delete -force $report
+    set capture $build_dir/[file rootname [file tail $report]].log
+    utl::teeFileBegin $capture
+    global_route {*}$args -verbose -congestion_report_file $report
+    utl::teeFileEnd
+    set channel [open $capture]
+    set text [read $channel]
     close $channel
-    return $count
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical tracks]} {
+        error "global route: no final congestion report in $capture"
+    }
+    # A full route logs the edges short of tracks after each round; an
+    # incremental one logs none, and its congestion report lists them
+    set short [regexp -all -inline {(\d+) edges short of tracks} $text]
+    if {[llength $short] > 0} {
+        set edges [lindex $short end]
+    } elseif {[file exists $report]} {
+        set channel [open $report]
+        set edges [regexp -all -line {^violation type: .* congestion} [read $channel]]
+        close $channel
+    } else {
+        set edges 0
+    }
+    list $tracks $edges
 }

@@ -89,11 +89,12 @@ set block   [ord::get_db_block]
 set metal5  [[ord::get_db_tech] findLayer Metal5]
 set rows    [macro_rows $block]
 set removed 0
+set strap_width [expr {round(2.2 * [$block getDbUnitsPerMicron])}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         set spans {}
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDX] > [$box getDY]} {
+            if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDY] == $strap_width} {
                 set middle [expr {([$box yMin] + [$box yMax]) / 2}]
                 if {![in_rows $rows $middle]} {
                     lappend spans [list [$box yMin] [$box yMax]]

@@ -14,11 +14,8 @@ load_modes $repair_modes
 apply_design_settings
 
 # ---------------------------------------------------------------- global route
-# Overflow is counted from the congestion report, which lists each gcell
-# edge over its adjusted capacity.
 set_routing_capacity
-global_route -congestion_report_file $build_dir/5_1_congestion.rpt -allow_congestion -verbose
-set overflow_first [congested_edges $build_dir/5_1_congestion.rpt]
+lassign [routed_overflow $build_dir/5_1_congestion.rpt -allow_congestion] overflow_first edges_first
 
 # ---------------------------------------------------------------- repair on global routes
 estimate_parasitics -global_routing
@@ -30,12 +27,13 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
-set overflow [congested_edges $build_dir/5_1_congestion_repaired.rpt]
-puts "global route: $overflow_first gcell edges over capacity at first, $overflow after repair"
+lassign [routed_overflow $build_dir/5_1_congestion_repaired.rpt -end_incremental] overflow edges
+puts "global route: overflow $overflow_first tracks and $edges_first short gcell edges at first,\
+      $overflow tracks and $edges short gcell edges after repair"
 
 estimate_parasitics -global_routing
-write_figures 5_1_grt [dict create overflow_first $overflow_first overflow $overflow]
+write_figures 5_1_grt [dict create overflow_first $overflow_first overflow $overflow \
+                           short_edges_first $edges_first short_edges $edges]
 
 # ---------------------------------------------------------------- antennas
 # Diodes go in on the global routes, 10% under each ratio
@@ -61,4 +59,4 @@ write_def $build_dir/5_route.def
 
 # ---------------------------------------------------------------- figures
 extract_corners $build_dir/5_route {slow fast}
-write_figures 5_route [dict create overflow $overflow drc $violations antenna $antennas]
+write_figures 5_route [dict create overflow $overflow short_edges $edges drc $violations antenna $antennas]
