@@ -66,14 +66,14 @@
       "+test=workload +seed=1",
       "+test=bubbles +seed=3",
       "+test=mbist +seed=1",
+      "+test=mbist_exit +seed=1",
       "+test=log +seed=1",
       "+test=locator +seed=1",
       "+test=underrun +seed=1",
-      "+test=tap +seed=1",
+      "+test=tap_regs +seed=1",
       "+test=rst_core +seed=1",
       "+test=rst_apb +seed=1",
       "+test=rst_min +seed=5",
-      "+test=regs +seed=1",
       "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps",

@@ -17,6 +17,18 @@ module sdu_tb;
   localparam int  STUCK_CHAIN      = 45;
   localparam int  TOGGLE_CHAIN     = 77;
   localparam int  LAG_START        = 24576;
+  localparam real PRE_RESET_NS     = 101.3;
+  localparam real PCLK_OFFSET      = 3.1;
+  localparam real TCK_OFFSET       = 7.7;
+
+  // MBIST pass lengths: A done at this clk edge after START, B done at this
+  // pclk edge after A done, and B done after an empty B selection
+  localparam int  MBIST_A_EDGES    = 5130;
+  localparam int  MBIST_B_EDGES    = 5130;
+  localparam int  MBIST_B_EMPTY    = 4;
+
+  // A timed MBIST_STATUS sample lies this far before or after a done edge
+  localparam real SAMPLE_OFFSET    = 1.0;
 
   localparam bit [3:0] IR_IDCODE       = 4'b0001;
   localparam bit [3:0] IR_SCAN_CTRL    = 4'b0010;
@@ -116,14 +128,22 @@ module sdu_tb;
 
   initial begin
     pclk = 0;
-    #3.1;
+    #(PCLK_OFFSET);
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
+  // A timed TAP step may hold tck low until tck_rise_at, which IEEE 1149.1
+  // allows, so that a rising edge falls at an exact time
+  realtime tck_rise_at = -1.0;
+
   initial begin
     tck = 0;
-    #7.7;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    #(TCK_OFFSET);
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (!tck && tck_rise_at > $realtime) #(tck_rise_at - $realtime);
+      tck = ~tck;
+    end
   end
 
   // ==========================================================================
@@ -135,6 +155,7 @@ module sdu_tb;
 
   longint      cycle = 0;
   realtime     edge_time = 0;
+  realtime     clk_edge_step = 0;
   bit          rst_n_at_edge = 0;
   bit          preset_at_edge = 0;
   longint unsigned rng = 0;
@@ -161,6 +182,7 @@ module sdu_tb;
   int         dma_stall_max = 0;
   int         dma_stall_left = 0;
   bit         dma_block = 0;
+  bit         dma_block_mask = 0;
   int         dma_block_pattern = 0;
   int         dma_block_word = 0;
   bit         xfer_pending = 0;
@@ -248,7 +270,9 @@ module sdu_tb;
   hook_t   tap_hook = HOOK_NONE;
   bit      tap_hook_armed = 0;
   realtime mbist_start_time = 0;
+  longint  mbist_start_cycle = 0;
   realtime update_time = 0;
+  longint  update_cycle = 0;
 
   // ==========================================================================
   // Failure report
@@ -350,6 +374,7 @@ module sdu_tb;
 
   always @(posedge clk) begin
     cycle         = cycle + 1;
+    clk_edge_step = $realtime - edge_time;
     edge_time     = $realtime;
     rst_n_at_edge = rst_n;
   end
@@ -629,7 +654,7 @@ module sdu_tb;
   task automatic drive_dma();
     bit valid = 0;
     if (dma_run && !dma_done) begin
-      if (dma_block && dma_pattern == dma_block_pattern && dma_word == dma_block_word && !dma_mask_beat)
+      if (dma_block && dma_pattern == dma_block_pattern && dma_word == dma_block_word && dma_mask_beat == dma_block_mask)
         valid = 0;
       else if (dma_stall_left > 0) begin
         dma_stall_left--;
@@ -928,6 +953,7 @@ module sdu_tb;
   int        tap_op_length;
   bit [63:0] tap_op_data;
   hook_t     tap_op_hook;
+  realtime   tap_op_rise_at;
   bit [63:0] tap_result;
 
   initial begin
@@ -939,10 +965,15 @@ module sdu_tb;
     end
   end
 
-  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value, input realtime rise_at = -1.0);
     @(negedge tck);
     tms              = tms_value;
     tdi              = tdi_value;
+    if (rise_at > 0) begin
+      if (rise_at < $realtime + TCK_PERIOD / 2.0)
+        fail($sformatf("a TAP step cannot rise at %0.3f ns, %0.3f ns after the falling edge", rise_at, rise_at - $realtime));
+      tck_rise_at = rise_at;
+    end
     if (tap_hook_armed && tms_value == 0) begin
       tap_update_action(tap_hook);
       tap_hook       = HOOK_NONE;
@@ -992,14 +1023,15 @@ module sdu_tb;
         tap_hook       = tap_op_hook;
         tap_hook_armed = tap_op_hook != HOOK_NONE;
       end
-      tap_step(tms_sequence[j], tdi_sequence[j], out_bit);
+      tap_step(tms_sequence[j], tdi_sequence[j], out_bit, j == 0 ? tap_op_rise_at : -1.0);
       if (first_shift >= 0 && j >= first_shift && j < first_shift + tap_op_length) tap_result[j - first_shift] = out_bit;
       else if (out_bit !== 1'b0 && tck_checks_on) fail("tdo is not 0 outside the shift states");
     end
   endtask
 
   task automatic tap_call(input tap_op_t op, input bit ir, input int length, input bit [63:0] data_in,
-                          input hook_t hook, output bit [63:0] data_out);
+                          input hook_t hook, output bit [63:0] data_out, input realtime rise_at = -1.0);
+    tap_op_rise_at = rise_at;
     tap_op        = op;
     tap_op_ir     = ir;
     tap_op_length = length;
@@ -1032,8 +1064,25 @@ module sdu_tb;
     if (captured !== 4'b0101) fail($sformatf("IR captured %b, expected 0101", captured));
   endtask
 
-  task automatic tap_dr(input int length, input bit [63:0] data_in, output bit [63:0] data_out, input hook_t hook = HOOK_NONE);
-    tap_call(TAP_SHIFT, 0, length, data_in, hook, data_out);
+  task automatic tap_dr(input int length, input bit [63:0] data_in, output bit [63:0] data_out, input hook_t hook = HOOK_NONE,
+                        input realtime rise_at = -1.0);
+    tap_call(TAP_SHIFT, 0, length, data_in, hook, data_out, rise_at);
+  endtask
+
+  // MBIST_STATUS through a scan whose first rising edge, which takes the TAP
+  // from Run-Test/Idle to Select-DR-Scan, falls at the given time. That edge
+  // samples the done bits, and the capture two edges later holds them.
+  task automatic mbist_status_at(input realtime at, output bit [15:0] status);
+    bit [63:0] out_bits;
+    realtime   next;
+    if (at - $realtime > 4 * TCK_PERIOD) #(at - $realtime - 4 * TCK_PERIOD);
+    tap_dr(16, 0, out_bits, HOOK_NONE, at);
+    status = out_bits[15:0];
+
+    // Back to the free-running phase of tck
+    next = TCK_OFFSET + TCK_PERIOD / 2.0;
+    while (next < $realtime + TCK_PERIOD) next += TCK_PERIOD;
+    tck_rise_at = next;
   endtask
 
   // Actions tied to the Update-DR edge of an MBIST_CTRL write
@@ -1047,12 +1096,18 @@ module sdu_tb;
         model.enter_mbist();
         suspend_until     = cycle + 16;
       end
-      HOOK_MBIST_START: mbist_start_time = $realtime;
+      HOOK_MBIST_START: begin
+        mbist_start_time  = $realtime;
+        mbist_start_cycle = cycle;
+      end
       HOOK_MBIST_EXIT: begin
         suspend_until = cycle + 16;
         flag_checks_off = 1;
       end
-      HOOK_MARK: update_time = $realtime;
+      HOOK_MARK: begin
+        update_time  = $realtime;
+        update_cycle = cycle;
+      end
       default: ;
     endcase
   endtask
@@ -1205,26 +1260,52 @@ module sdu_tb;
   // Resets
   // ==========================================================================
 
-  task automatic power_on_reset();
+  // Every reset port starts high and falls once each clock has run two
+  // cycles. From a random start state each asynchronous reset, and each reset
+  // behind a synchronizer, then sees a falling edge, which the simulator needs
+  // to apply it. The shortest form holds each reset for its minimum length.
+  task automatic power_on_reset(input bit shortest = 0);
+    realtime asserted;
+
+    rst_n    = 1;
+    preset_n = 1;
+    trst_n   = 1;
+    #(PRE_RESET_NS);
     rst_n    = 0;
     preset_n = 0;
     trst_n   = 0;
+    asserted = $realtime;
     model.core_in_reset = 1;
-    clk_cycles(2);
+
+    // The port checks cover every edge from the first one after assertion
+    @(posedge clk);
     clk_checks_on = 1;
-    pclk_cycles(2);
+    @(posedge pclk);
     pclk_checks_on = 1;
-    repeat (2) @(negedge tck);
-    #(230.3);
-    trst_n = 1;
-    #(13.7);
-    preset_n = 1;
-    #(21.1);
-    rst_n = 1;
-    clk_cycles(6);
-    model.core_in_reset = 0;
-    tck_checks_on = 1;
-    tap_idle();
+
+    if (shortest) begin
+      #(asserted + 80.0 - $realtime);
+      preset_n = 1;
+      rst_n    = 1;
+      #(120.0);
+      trst_n = 1;
+      clk_cycles(6);
+      model.core_in_reset = 0;
+      tck_checks_on = 1;
+      tap_reset_by_tms();
+    end
+    else begin
+      #(asserted + 338.0 - $realtime);
+      trst_n = 1;
+      #(13.7);
+      preset_n = 1;
+      #(21.1);
+      rst_n = 1;
+      clk_cycles(6);
+      model.core_in_reset = 0;
+      tck_checks_on = 1;
+      tap_idle();
+    end
     pclk_cycles(4);
   endtask
 
@@ -1342,6 +1423,38 @@ module sdu_tb;
     fail_expect.delete();
   endtask
 
+  // Done bits at their exact edges: A done at the MBIST_A_EDGES-th rising clk
+  // edge after START, B done at the b_edges-th rising pclk edge after A done
+  // (none for 0). Each sample falls just before its edge, or just after it.
+  task automatic check_pass_ends(input longint start_cycle, input bit after, input int b_edges, input bit sample_a = 1);
+    longint    a_edge = start_cycle + MBIST_A_EDGES;
+    realtime   offset = after ? SAMPLE_OFFSET : -SAMPLE_OFFSET;
+    realtime   a_time;
+    realtime   b_time;
+    realtime   first_rise = PCLK_OFFSET + PCLK_PERIOD / 2.0;
+    bit [15:0] status;
+
+    tap_ir_check(IR_MBIST_STATUS);
+    wait (cycle >= a_edge - 40);
+    a_time = edge_time + real'(a_edge - cycle) * clk_edge_step;
+    if (a_time - $realtime < 3 * TCK_PERIOD) fail("the TAP was not free before the end of the A pass");
+    if (sample_a) begin
+      mbist_status_at(a_time + offset, status);
+      if (status[0] !== after || (!after && status[2] !== 1'b1))
+        fail($sformatf("MBIST_STATUS 0x%04h sampled %0.1f ns from clk edge %0d after START, expected A done %b",
+                       status, offset, MBIST_A_EDGES, after));
+    end
+    if (b_edges == 0) return;
+
+    b_time = first_rise + PCLK_PERIOD * ($floor((a_time - first_rise) / PCLK_PERIOD) + 1.0);
+    b_time = b_time + (b_edges - 1) * PCLK_PERIOD;
+    mbist_status_at(b_time + offset, status);
+    if (status[0] !== 1'b1 || status[1] !== after)
+      fail($sformatf("MBIST_STATUS 0x%04h sampled %0.1f ns from pclk edge %0d after A done, expected B done %b",
+                     status, offset, b_edges, after));
+    $display("pass ends checked %s clk edge %0d and pclk edge %0d", after ? "after" : "before", sample_a ? MBIST_A_EDGES : 0, b_edges);
+  endtask
+
   task automatic run_mbist();
     bit [63:0] out_bits;
     bit [31:0] data;
@@ -1352,6 +1465,7 @@ module sdu_tb;
     realtime   poll_time;
     realtime   done_time;
     realtime   start_time;
+    longint    start_cycle;
     realtime   scan_on_time;
     realtime   scan_off_time;
     int        mbist_cycles;
@@ -1386,18 +1500,21 @@ module sdu_tb;
       fail($sformatf("MBIST_CTRL captured 0x%04h, expected the value written", out_bits[14:0]));
     a_end_time  = mbist_start_time;
     a_seen_time = 0;
-    forever begin
-      poll_time = $realtime;
-      reg_read(ADDR_STATUS, data, error);
-      if (error) fail("STATUS read during MBIST ended with an error");
-      if (!data[8]) a_end_time = poll_time;
-      if (data[8] && a_seen_time == 0) a_seen_time = poll_time;
-      if (data[8] && data[9]) begin
-        done_time = $realtime;
-        break;
+    fork
+      check_pass_ends(mbist_start_cycle, 0, MBIST_B_EDGES);
+      forever begin
+        poll_time = $realtime;
+        reg_read(ADDR_STATUS, data, error);
+        if (error) fail("STATUS read during MBIST ended with an error");
+        if (!data[8]) a_end_time = poll_time;
+        if (data[8] && a_seen_time == 0) a_seen_time = poll_time;
+        if (data[8] && data[9]) begin
+          done_time = $realtime;
+          break;
+        end
+        if ($realtime - mbist_start_time > 60000.0 * period_ns) fail("MBIST did not finish in 60,000 clk cycles");
       end
-      if ($realtime - mbist_start_time > 60000.0 * period_ns) fail("MBIST did not finish in 60,000 clk cycles");
-    end
+    join
     if (data[10]) fail("STATUS shows an MBIST failure");
     mbist_cycles = int'((done_time - mbist_start_time) / period_ns);
 
@@ -1406,24 +1523,36 @@ module sdu_tb;
     if (out_bits[2:0] !== 3'b011 || out_bits[15:3] !== 13'd0)
       fail($sformatf("MBIST_STATUS 0x%04h, expected both passes done, idle and no failing macro", out_bits[15:0]));
 
-    // A second run on the store macros alone; its START clears both done bits
+    // A second run on the store macros alone; its START clears both done
+    // bits, and its B pass, with no log macro, ends at once
     tap_ir_check(IR_MBIST_CTRL);
     tap_dr(15, {49'd0, 13'h00FF, 1'b0, 1'b1}, out_bits);
-    tap_dr(15, {49'd0, 13'h00FF, 1'b1, 1'b1}, out_bits);
-    reg_expect_value(ADDR_STATUS, 32'h0000_0000, 32'h0000_0300);
-    for (int i = 0; i < 2000; i++) begin
-      reg_read(ADDR_STATUS, data, error);
-      if (data[8] && data[9]) break;
-    end
+    tap_dr(15, {49'd0, 13'h00FF, 1'b1, 1'b1}, out_bits, HOOK_MARK);
+    start_cycle = update_cycle;
+    fork
+      check_pass_ends(start_cycle, 0, MBIST_B_EMPTY, 0);
+      begin
+        reg_expect_value(ADDR_STATUS, 32'h0000_0000, 32'h0000_0300);
+        for (int i = 0; i < 2000; i++) begin
+          reg_read(ADDR_STATUS, data, error);
+          if (data[8] && data[9]) break;
+        end
+      end
+    join
     if (!(data[8] && data[9]) || data[10]) fail($sformatf("second MBIST run ended with STATUS 0x%08h", data));
 
     // A third run with scan mode on in the middle of the fifth element
     // (down r1 w0), which holds 70 to 90% of the A pass. The writes lost there
-    // leave ones that the last element (up r0) reads on every macro.
+    // leave ones that the last element (up r0) reads on every macro. Its
+    // done bits are sampled just after their edges, those of the first run
+    // just before.
     a_length = (a_end_time + a_seen_time) / 2.0 - mbist_start_time;
+    tap_ir_check(IR_MBIST_CTRL);
     tap_dr(15, {49'd0, 13'h1FFF, 1'b0, 1'b1}, out_bits);
     tap_dr(15, {49'd0, 13'h1FFF, 1'b1, 1'b1}, out_bits, HOOK_MARK);
-    start_time = update_time;
+    start_time  = update_time;
+    start_cycle = update_cycle;
+    reg_expect_value(ADDR_STATUS, 32'h0000_0000, 32'h0000_0300);
     tap_ir_check(IR_SCAN_CTRL);
 
     // A one-bit DR scan updates about six tck cycles after it starts
@@ -1439,6 +1568,7 @@ module sdu_tb;
              (scan_off_time - start_time) / a_length);
     if (scan_on_time - start_time < 0.72 * a_length || scan_off_time - start_time > 0.88 * a_length)
       fail("the scan mode window is not inside the fifth March element");
+    check_pass_ends(start_cycle, 1, MBIST_B_EDGES);
     for (int i = 0; i < 2000; i++) begin
       reg_read(ADDR_STATUS, data, error);
       if (data[8]) break;
@@ -1481,6 +1611,101 @@ module sdu_tb;
     $display("FIGURE mbist_a_end_ns %0.1f", a_end_time);
     if (mbist_cycles >= 40000) fail($sformatf("MBIST took %0d clk cycles", mbist_cycles));
     if (a_end_time <= mbist_start_time + 10 * period_ns) fail("no STATUS poll saw the A pass running");
+  endtask
+
+  // ==========================================================================
+  // Run: MBIST mode entered between the two beats of a word, and left
+  // ==========================================================================
+
+  task automatic run_mbist_exit();
+    int        start = 80;
+    int        last  = 82;
+    int        again;
+    bit [63:0] out_bits;
+    bit [31:0] data;
+    bit        error;
+    bit        armed_again = 0;
+    int        watched = 0;
+
+    power_on_reset();
+    sparse_permille  = 60;
+    drain_full_every = 1;
+    arm_unit(255, start, last - start + 1);
+
+    // The DMA runs one pattern ahead and stops after the expected beat of
+    // word 10 of the next pattern
+    dma_block         = 1;
+    dma_block_mask    = 1;
+    dma_block_pattern = start + 1;
+    dma_block_word    = 10;
+    start_dma(start, last);
+    while (!(dma_pattern == start + 1 && dma_word == 10 && dma_mask_beat)) @(negedge clk);
+    clk_cycles(10);
+    reg_expect_value(ADDR_LOAD_POSITION, {1'b1, 15'(start + 1), 7'd0, 9'd10});
+
+    // Entry while the controller shifts the first pattern
+    drain_enable = 1;
+    start_controller(start, last, 1);
+    tap_ir_check(IR_MBIST_CTRL);
+    wait_position(start, 60);
+    stop_drain();
+    tap_dr(15, {49'd0, 13'h00FF, 1'b0, 1'b1}, out_bits, HOOK_MBIST_ENTRY);
+    $display("MBIST mode entered with the controller at word %0d of pattern %0d and the load before the mask beat of word %0d of pattern %0d",
+             ctl_word, ctl_pattern, model.load_word, model.load_pattern);
+    if (ctl_pattern != start || ctl_word < 64 || !model.load_mask_next)
+      fail("MBIST mode was not entered in mid-pattern between the two beats of a word");
+    clk_cycles(40);
+    reg_expect_value(ADDR_STATUS, 32'h0000_001A, 32'h0000_001F);
+    reg_expect_value(ADDR_LOAD_POSITION, {1'b1, 15'(start + 1), 7'd0, 9'd10});
+
+    // From here until the unit is armed again the mask beat stays on offer
+    dma_block = 0;
+    fork
+      while (!armed_again) begin
+        @(negedge clk);
+        if (!armed_again && (load_ready !== 1'b0 || status_log_full !== 1'b1 || status_store_ready !== 1'b0))
+          fail($sformatf("load_ready %b, status_log_full %b, status_store_ready %b at cycle %0d, before the unit is armed again",
+                         load_ready, status_log_full, status_store_ready, cycle));
+        watched++;
+      end
+    join_none
+
+    // March C- on the store macros, which leaves them all zero
+    tap_dr(15, {49'd0, 13'h00FF, 1'b1, 1'b1}, out_bits, HOOK_MBIST_START);
+    for (int i = 0; i < 2000; i++) begin
+      reg_read(ADDR_STATUS, data, error);
+      if (data[8] && data[9]) break;
+    end
+    if (!(data[8] && data[9]) || data[10]) fail($sformatf("MBIST run on the store macros ended with STATUS 0x%08h", data));
+
+    // Exit, then a long wait with the controller halted and the beat offered
+    tap_dr(15, {49'd0, 13'h00FF, 1'b0, 1'b0}, out_bits, HOOK_MBIST_EXIT);
+    clk_cycles(20);
+    resolve_uncertain(12);
+    model.leave_mbist();
+    flag_checks_off = 0;
+    fail_free       = 0;
+    suspend_until   = cycle + 4;
+    clk_cycles(300);
+    reg_expect_value(ADDR_STATUS, 32'h0000_0002, 32'h0000_001F);
+    reg_expect_value(ADDR_LOG_STATUS, 0);
+    check_quiet();
+
+    // Re-arm at the interrupted pattern, as after rst_n
+    again = model.read_pattern;
+    abort_traffic();
+    clk_cycles(10);
+    configure(255, again, last - again + 1);
+    armed_again = 1;
+    $display("load_ready low and status_log_full high for %0d clk cycles; pattern %0d repeated", watched, again);
+    if (again != start) fail($sformatf("MBIST mode was entered in pattern %0d, expected %0d", again, start));
+    reg_write(ADDR_CTRL, 1);
+    start_dma(again, last);
+    drain_enable = 1;
+    start_controller(again, last, 1);
+    wait_controller_done();
+    drain_all();
+    check_quiet();
   endtask
 
   // ==========================================================================
@@ -2386,9 +2611,10 @@ module sdu_tb;
     bit        error;
     bit [31:0] value;
 
-    power_on_reset();
+    // All three together at their minimum lengths, then each alone and all
+    // together again after random traffic
+    power_on_reset(1);
 
-    // Each reset alone and all together, from a random state
     for (int round = 0; round < 2; round++) begin
       foreach (kinds[i]) begin
         random_traffic();
@@ -2521,15 +2747,35 @@ module sdu_tb;
     check_quiet();
   endtask
 
+  function automatic void reseed();
+    rng      = mix64(64'(seed) ^ 64'h5DEE_CE66_D1CE_4E5B);
+    seed_key = mix64(64'(seed) * 64'h1000_0000_01B3);
+  endfunction
+
+  // Bench and model as at power-on, for a second run in the same simulation
+  task automatic fresh_start();
+    stop_drain();
+    abort_traffic();
+    wait_quiet();
+    clk_checks_on  = 0;
+    pclk_checks_on = 0;
+    tck_checks_on  = 0;
+    ctl_sent       = 0;
+    reseed();
+    model = new(LOCATOR_CHANNELS);
+    plan.delete();
+    fail_expect.delete();
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
 
   initial begin
     cycle            = 0;
-    rst_n            = 0;
-    preset_n         = 0;
-    trst_n           = 0;
+    rst_n            = 1;
+    preset_n         = 1;
+    trst_n           = 1;
     chain_resp       = '0;
     chain_shift      = 0;
     load_valid       = 0;
@@ -2551,6 +2797,7 @@ module sdu_tb;
     dma_run          = 0;
     dma_done         = 1;
     dma_block        = 0;
+    dma_block_mask   = 0;
     dma_stall_left   = 0;
     dma_stall_permille  = 0;
     dma_stall_max    = 1;
@@ -2606,8 +2853,7 @@ module sdu_tb;
     ready_off_run    = 0;
 
     wait (options_ready);
-    rng      = mix64(64'(seed) ^ 64'h5DEE_CE66_D1CE_4E5B);
-    seed_key = mix64(64'(seed) * 64'h1000_0000_01B3);
+    reseed();
     model    = new(LOCATOR_CHANNELS);
     foreach (model_other[i]) model_other[i] = new(LOCATOR_CHANNELS);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -2623,11 +2869,17 @@ module sdu_tb;
       "workload": run_workload(0);
       "bubbles":  run_workload(1);
       "mbist":    run_mbist();
+      "mbist_exit": run_mbist_exit();
       "log":      run_log();
       "locator":  run_locator();
       "underrun": run_underrun();
       "tap":      run_tap();
       "regs":     run_regs();
+      "tap_regs": begin
+        run_tap();
+        fresh_start();
+        run_regs();
+      end
       "rst_core": run_rst_core();
       "rst_apb":  run_rst_apb();
       "rst_min":  run_rst_min();
