@@ -1,0 +1,38 @@
+# ============================================================================
+# bench.mk  Testbench runs from a random register state
+# ============================================================================
+
+SIM_EXE   ?= poppy
+BUILD_DIR ?= build/sdu
+
+BENCH_RANDOM_DIR   ?= $(BUILD_DIR)/bench_random_state
+BENCH_RANDOM_RUNS  ?= rst_core rst_apb rst_min
+BENCH_RANDOM_SEEDS ?= 1 2 3
+
+# Event-driven, four states outside sdu; every register and memory of sdu
+# starts two-state from the drawn seed
+BENCH_EVENT_RUN = $(SIM_EXE) sim --threads 1 --top sdu_tb -f $(BENCH_RANDOM_DIR)/event/files.f \
+                  --two-state=random:@STATE@ --two-state-module sdu
+
+# Compiled with Verilator's options, as the sign-off command builds the bench;
+# every variable of the bench and the design starts from the drawn seed
+BENCH_VERILATE      ?= $(SIM_EXE) verilate
+BENCH_COMPILED_DIR   = $(BENCH_RANDOM_DIR)/compiled
+BENCH_COMPILED_BUILD = $(BENCH_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                       -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+                       --x-initial unique --x-assign unique --top-module sdu_tb -j 4 \
+                       -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -Mdir $(BENCH_COMPILED_DIR)/obj
+BENCH_COMPILED_RUN   = $(BENCH_COMPILED_DIR)/obj/Vsdu_tb +verilator+rand+reset+2 +verilator+seed+@STATE@
+
+.PHONY: bench-random-state
+
+# Both simulators run every listed run and seed before the target fails
+bench-random-state:
+	@status=0; \
+	echo "bench random state: event-driven, sdu from a random state"; \
+	BENCH_RUN_CMD='$(BENCH_EVENT_RUN)' BENCH_RANDOM_RUNS='$(BENCH_RANDOM_RUNS)' BENCH_RANDOM_SEEDS='$(BENCH_RANDOM_SEEDS)' \
+	    sh scripts/bench_random_state.sh $(BENCH_RANDOM_DIR)/event || status=1; \
+	echo "bench random state: compiled, every variable from a random state"; \
+	BENCH_BUILD_CMD='$(BENCH_COMPILED_BUILD)' BENCH_RUN_CMD='$(BENCH_COMPILED_RUN)' BENCH_RANDOM_RUNS='$(BENCH_RANDOM_RUNS)' \
+	    BENCH_RANDOM_SEEDS='$(BENCH_RANDOM_SEEDS)' sh scripts/bench_random_state.sh $(BENCH_COMPILED_DIR) || status=1; \
+	exit $$status
