@@ -11,12 +11,17 @@ set libraries [lmap library [get_libs *] {get_name $library}]
 
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
+
+# Each mode is read as sign-off reads it: parasitics first, then the SDC, so
+# that the port budgets take their reference registers on the routed delays.
+# An empty file gives the mode its scene until then.
+set empty_sdc $build_dir/${stage}_${corner}_empty.sdc
+close [open $empty_sdc w]
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $empty_sdc
     define_scene $mode -mode $mode -liberty $libraries
-}
-foreach mode $modes {
     read_spef -corner $mode $build_dir/${stage}_$corner.spef
+    read_sdc -mode $mode constraints/$mode.sdc
 }
 
 # ---------------------------------------------------------------- modes
@@ -39,6 +44,30 @@ foreach mode $modes {
 dict set figures slew_violations        [sta::max_slew_violation_count]
 dict set figures capacitance_violations [sta::max_capacitance_violation_count]
 dict set figures fanout_violations      [sta::max_fanout_violation_count]
+
+# ---------------------------------------------------------------- worst paths
+# Five worst setup paths of the functional mode and five worst hold paths of
+# the shift mode, one line each
+set channel [open $build_dir/${stage}_${corner}_paths.rpt w]
+foreach {mode kind} {func max shift min} {
+    puts $channel [format "%s %s at %s: slack, startpoint, endpoint, launch and capture clocks" \
+                       $mode [dict get {max setup min hold} $kind] $corner]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay $kind -scenes $mode -group_path_count 5 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        set clocks {}
+        foreach property {startpoint_clock endpoint_clock} {
+            set clock [get_property $path_end $property]
+            lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
+        }
+        lappend ends [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+                          [get_full_name [get_property $path_end endpoint]] {*}$clocks]
+    }
+    foreach end [lrange [lsort -real -index 0 $ends] 0 4] {
+        puts $channel [format "  %7.3f  %-60s %-60s %s %s" {*}$end]
+    }
+}
+close $channel
 
 # ---------------------------------------------------------------- clocks
 # Latencies from the functional mode; the slowest edge at a register clock

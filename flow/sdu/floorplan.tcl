@@ -77,11 +77,14 @@ set column_x(2)    [expr {$centre_x + $centre_width + $gap}]
 set column_x(3)    [expr {$column_x(2) + $store_width + $gap}]
 
 # North to south in each slice: chain band, half 0, channel, half 1, log,
-# south band. Half 1 sits right on the log macro, whose pins face away.
+# south band. Half 1 sits right on the log macro, whose pins face away. The
+# south band carries the write buses of all five log macros and the APB
+# along the strip, so it takes 36% of the free height; at 33% one gcell edge
+# there was left one track short at global route.
 set stack_gap 10.0
 set free [expr {$core_height - 2 * $store_height - $log_height - $stack_gap}]
-set south_band [expr {0.33 * $free}]
-set channel    [expr {0.48 * $free}]
+set south_band [expr {0.36 * $free}]
+set channel    [expr {0.45 * $free}]
 set log_y      $south_band
 set half1_y    [expr {$log_y + $log_height + $stack_gap}]
 set half0_y    [expr {$half1_y + $store_height + $channel}]

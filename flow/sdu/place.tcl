@@ -28,6 +28,27 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# ---------------------------------------------------------------- port nets
+# The nets between each port and its own buffer are dont-touch from here
+# on: timing repair after the clock tree had put a gate straight on rst_n.
+# The clock ports have no port buffer and stay free for the tree.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set buffered [expr {[llength [$net getITerms]] == 1}]
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] &&
+            ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} {
+        $net setDoNotTouch 1
+    }
+}
+
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def
 
