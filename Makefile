@@ -9,6 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/bench.mk
 include mk/model.mk
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))

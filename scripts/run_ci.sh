@@ -37,6 +37,7 @@ step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; d
 
 # ---------------------------------------------------------------- RTL and bench
 step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step bench-random-state make bench-random-state
 
 # ---------------------------------------------------------------- flow
 step flow make ci-flow
