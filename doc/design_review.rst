@@ -51,11 +51,15 @@ exercises the failing case. Runs are those of the top-level testbench
    C3    medium    An underrun on the last word of a pattern leaves the half   A late word is discarded but advances the load position,    run underrun
                    never freed or shifts every later compare by one.           so a half is freed once all its strobes have passed and
                                                                                all its words were transferred or discarded.
-   C4    medium    In scan capture clk and pclk pulse together from one        Each capture cycle pulses either clk or pclk, never both.   scan shift simulation
-                   tester edge with unmatched trees, so short paths between    The rule is in the interface specification and the          and capture rule in the
-                   the domains race and good parts fail.                       integration notes.                                          notes (rule only; no
-                                                                                                                                           capture test yet)
+   C4    medium    In scan capture clk and pclk pulse together from one        The shift mode leaves scan_en free, so the paths between    shift mode of sign-off
+                   tester edge with unmatched trees, so short paths between    clk and pclk are timed as one synchronous pair at 25 MHz,   (setup at slow, hold at
+                   the domains race and good parts fail.                       setup at the slow corner and hold at the fast corner. A     fast), capture test
+                                                                               capture cycle may then pulse both clocks.                   (make scan-capture)
    C5    medium    Asynchronous assertion of rst_n changes load_ready and the  Port output registers have no asynchronous reset and take   four-state reset
                    status flags between clock edges, inside the receiving      their reset values at the next edge of their clock.         simulation, run rst_core
                    logic's sampling window.
+   C6    high      MBIST mode is entered between the expected and the mask     Leaving MBIST mode leaves the unit disarmed (CTRL.ENABLE    run mbist_exit
+                   beat of a word in mid-pattern. On exit the emptied store    cleared on entry), with load_ready low and
+                   would take the mask beat as the expected beat of word 0     status_log_full high until software re-arms it and
+                   while the controller resumes from its old shift.            restarts the DMA and the controller at a pattern boundary.
    ====  ========  ==========================================================  ==========================================================  =========================

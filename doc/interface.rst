@@ -451,53 +451,410 @@ A rising edge of START starts a run. The clk controller runs March C-
 (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on the A port of
 every selected macro in parallel, at clk. When it ends, the pclk controller
 runs the same test on the B ports of the selected log macros at pclk. A
-selected macro fails if any read differs from the expected word. The run
-takes fewer than 40,000 clk cycles from the rising edge of START in the clk
-domain to STATUS showing both passes done.
+selected macro fails if any read differs from the expected word.
 
 The data backgrounds are all zeros and all ones. Every macro's BIST enable
 follows MBIST mode whatever the macro select. The B pass starts when the A
-pass ends, and a new START clears both done bits. Leaving MBIST mode during a
+pass ends, and a new START clears both done bits, except in a run with no
+macro selected (section 8.2). Leaving MBIST mode during a
 run aborts it. The log is held in reset for the whole of MBIST mode.
 
+The length of each pass does not depend on the macro select, except that a B
+pass with no log macro selected ends at once. The table gives the rising edge
+of its own clock at which each done bit is set.
+
+.. table:: MBIST run length
+
+   ======  =====  ==============================================  =====  =========
+   Pass    Clock  Edges counted after                             Edges  Time
+   ======  =====  ==============================================  =====  =========
+   A       clk    the falling edge of tck in Update-DR that       5,130  42.75 us
+                  sets START
+   B       pclk   the clk edge that sets A done                   5,130  102.6 us
+   B       pclk   the same, with no log macro selected            4      80 ns
+   ======  =====  ==============================================  =====  =========
+
+Each count of 5,130 holds 5,120 March operations (ten for each of 512
+addresses), 4 cycles to synchronize START or A done and start the pass, and 6
+cycles for the last reads and their compare. In silicon each synchronizer can
+take one cycle more. A run on all 13 macros therefore sets both done bits
+145.4 us after START, about 17,440 clk cycles, which is well under the limit
+of 40,000 clk cycles.
+
+STATUS bit 8 follows A done directly, and STATUS bit 9 follows B done through
+a two-stage synchronizer in clk. MBIST_STATUS reaches the TAP as section 8.4
+describes.
+
 On leaving MBIST mode both store halves are empty and the log is emptied.
-Software must arm the unit again.
+CTRL.ENABLE stays 0 and the other registers keep their values, so
+``load_ready`` stays low and ``status_log_full`` high until software arms the
+unit again. This holds also when MBIST mode was entered in mid-pattern
+between the expected beat and the mask beat of a word: the mask beat is never
+taken, however long the DMA offers it. Software re-arms the unit at a pattern
+boundary with the procedure of section 6, repeating the interrupted pattern.
 
 8 TAP
 =====
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-0101 and resets to IDCODE. ``tdo`` changes on the falling edge of ``tck``.
+The TAP follows IEEE 1149.1 on ``tck`` and ``trst_n``. It has no
+boundary-scan register, so it carries IDCODE and BYPASS and three data
+registers of its own. The controller changes state at the rising edge of
+``tck``, where the shift registers also capture and shift. The instruction
+and the control registers update at the falling edge of ``tck`` in Update-IR
+and Update-DR. ``tdo`` changes at the falling edge and presents bit 0 of the
+selected shift register in Shift-IR and Shift-DR. It is 0 in every other
+state, since the block has no tri-state output. Every register shifts in and
+out least significant bit first.
+
+8.1 Instruction register
+------------------------
+
+The instruction register is 4 bits long. It captures 0101 in Capture-IR and
+holds IDCODE after Test-Logic-Reset. The instructions are:
 
 .. table:: Instructions
 
-   ======  =============  ======  ==========================================================
-   Code    Instruction    Length  Data register
-   ======  =============  ======  ==========================================================
-   0001    IDCODE         32      0x1534_9001, captured
-   0010    SCAN_CTRL      1       bit 0 scan mode
-   0011    MBIST_CTRL     15      bit 0 MBIST mode, bit 1 START, bits 14:2 macro select
-   0100    MBIST_STATUS   16      captured: bit 0 A done, bit 1 B done, bit 2 busy,
-                                  bits 15:3 fail for macros 0 to 12
-   1111    BYPASS         1       bypass
-   others  BYPASS         1       bypass
-   ======  =============  ======  ==========================================================
+   ======  ============  =============  ======
+   Code    Instruction   Data register  Length
+   ======  ============  =============  ======
+   0001    IDCODE        IDCODE         32
+   0010    SCAN_CTRL     SCAN_CTRL      1
+   0011    MBIST_CTRL    MBIST_CTRL     15
+   0100    MBIST_STATUS  MBIST_STATUS   16
+   1111    BYPASS        BYPASS         1
+   others  BYPASS        BYPASS         1
+   ======  ============  =============  ======
 
-SCAN_CTRL and MBIST_CTRL capture their current value and update on
-Update-DR. Macro select bit k enables macro k, and a run with no macro
-selected ends at once with every done bit set. SCAN_CTRL and MBIST_CTRL take
-their new value on the falling edge of ``tck`` in Update-DR, and
-Test-Logic-Reset, reached by ``trst_n`` or by ``tms``, clears scan mode and
-MBIST mode. ``tdo`` is 0 outside the shift states, since the block has no
-tri-state output. Scan mode holds every macro
-disabled, holds the internal resets inactive, and lets ``scan_en`` control
-the clock gates and the scan multiplexers.
+The codes 0000 and 0101 to 1110 select BYPASS as well. EXTEST, SAMPLE and
+PRELOAD are not implemented.
+
+8.2 Data registers
+------------------
+
+Capture-DR loads the selected register's shift stage and Shift-DR moves it
+from ``tdi`` towards ``tdo``. SCAN_CTRL and MBIST_CTRL also have an update
+stage, which takes the shift stage at the falling edge of ``tck`` in
+Update-DR and drives the block. The other registers discard the bits shifted
+in. The registers behave as follows.
+
+.. table:: Data registers
+
+   ============  ======  ======  ==========================  ===========  ==================
+   Register      Length  Access  Capture-DR loads            Update-DR    Reset
+   ============  ======  ======  ==========================  ===========  ==================
+   IDCODE        32      RO      0x1534_9001                 none         constant
+   SCAN_CTRL     1       RW      the update stage            bit 0        0
+   MBIST_CTRL    15      RW      the update stage            bits 14:0    0
+   MBIST_STATUS  16      RO      the MBIST controllers'      none         0 after ``rst_n``
+                                 status                                   and ``preset_n``
+   BYPASS        1       RO      0                           none         constant
+   ============  ======  ======  ==========================  ===========  ==================
+
+A DR scan of SCAN_CTRL or MBIST_CTRL therefore returns the value in force
+before the scan and writes the value shifted in. The fields are:
+
+.. table:: Data register fields
+
+   ============  =====  ======  ==============================================================
+   Register      Bits   Name    Meaning
+   ============  =====  ======  ==============================================================
+   SCAN_CTRL     0      SCAN    1 sets scan mode (section 9)
+   MBIST_CTRL    0      MODE    1 sets MBIST mode (section 7)
+   MBIST_CTRL    1      START   a change from 0 to 1 in MBIST mode starts a run
+   MBIST_CTRL    14:2   SELECT  bit 2+k selects macro k for the next run
+   MBIST_STATUS  0      ADONE   the A pass on clk has ended
+   MBIST_STATUS  1      BDONE   the B pass on pclk has ended
+   MBIST_STATUS  2      BUSY    a controller is running, draining or holds a pending start
+   MBIST_STATUS  15:3   FAIL    bit 3+k is set when macro k has failed (section 8.4)
+   ============  =====  ======  ==============================================================
+
+START is a level. A run starts when the clk domain sees START change from 0
+to 1 while it sees MODE at 1. MODE and START cross into clk through separate
+synchronizer flip-flops, so a scan that sets both from 0 can lose the start.
+MODE is therefore set in one scan and START in a later one, and a new run
+needs START written 0 and then 1. A START written while MODE is 0 is ignored.
+
+SELECT is taken when a run starts and may be written in the same scan as
+START. Later writes act on the next run only. A run with SELECT 0 ends at
+once with both done bits set. If an earlier run had ended, such a run leaves
+the done bits set without a change and does not restart the B pass, so the
+fail flags of macros 8 to 12 keep the earlier run's values.
+
+8.3 IDCODE
+----------
+
+IDCODE reads 0x1534_9001 and has these fields:
+
+.. table:: IDCODE fields
+
+   =====  =====================  ======
+   Bits   Field                  Value
+   =====  =====================  ======
+   31:28  version                0x1
+   27:12  part number            0x5349
+   11:1   manufacturer identity  0x000
+   0      fixed                  1
+   =====  =====================  ======
+
+The value is the constant IDCODE_VALUE of the RTL package ``sdu_pkg``. It is
+not a parameter of the module ``sdu``, and no port or strap sets it, so chip
+integration cannot change it at instantiation. The manufacturer identity 0x000
+is a placeholder and not an assigned JEDEC code. A different version, part
+number or manufacturer identity needs that RTL constant changed, followed by a
+new synthesis and a new layout with its hand-off views. The testbench and the
+scan shift simulation check the value and change with it.
+
+8.4 MBIST status of each macro
+------------------------------
+
+Bit 3+k of MBIST_STATUS is the fail flag of macro k, with the macros numbered
+as in section 7. The flag covers the ports that a run tests on that macro:
+
+.. table:: MBIST fail flags
+
+   =====  ======  ===========  ==========================
+   Bits   Macros  Ports        Controllers
+   =====  ======  ===========  ==========================
+   6:3    0-3     A            clk
+   10:7   4-7     A            clk
+   14:11  8-11    A, then B    clk, then pclk
+   15     12      A, then B    clk, then pclk
+   =====  ======  ===========  ==========================
+
+A flag is set by the first read of its macro that differs from the expected
+word and stays set until its controller starts again. The flags of the A
+ports clear when a run starts, and those of the B ports when the B pass
+starts. The flag of a macro that the run did not select reads 0 afterwards,
+except after a run with SELECT 0 (section 8.2). A capture that shows bits 2:0
+as 011 holds the run's final fail flags. BUSY can read 0 for a few pclk
+cycles between the A and the B pass, so the end of a run is taken from the
+done bits. STATUS bits 8 to 10 give the same done bits and the OR of the fail
+flags (section 5.2).
+
+Every MBIST_STATUS bit reaches the TAP through a two-stage synchronizer on
+``tck``. With the clocks of section 1, a capture at the eighth rising edge of
+``tck`` after the Update-DR that sets START, or later, shows the new run. The
+flags belong to the controllers, so ``rst_n`` clears the A flags and ADONE,
+``preset_n`` the B flags and BDONE, and ``trst_n`` neither.
+
+8.5 Test-Logic-Reset
+--------------------
+
+The TAP is in Test-Logic-Reset while ``trst_n`` is low, and reaches it from
+any state within five rising edges of ``tck`` with ``tms`` high. ``trst_n``
+resets the TAP at once. In
+Test-Logic-Reset reached through ``tms``, the reset takes effect at the next
+falling edge of ``tck``. Either way the instruction becomes IDCODE, and
+SCAN_CTRL and MBIST_CTRL become 0, which ends scan mode and MBIST mode and
+aborts a run in progress. The MBIST results stay in the controllers. A TAP
+reset in MBIST mode leaves the unit disarmed, as any exit from MBIST mode does
+(section 11.4).
 
 9 Scan
 ======
 
-The netlist has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Every
-flip-flop outside the TAP is on a chain. Shift runs at 25 MHz with clk and
-pclk driven from one tester edge. Each capture cycle pulses either clk or
-pclk, never both, because the paths between the two domains are not timed as
-synchronous. The chain description lists the order of each chain.
+The netlist has 16 scan chains, chain i running from ``scan_in[i]`` to
+``scan_out[i]``. Every flip-flop on clk or pclk is a mux-scan flip-flop on a
+chain, with its scan enable on ``scan_en``. The flip-flops of the TAP and of
+its reset synchronizer, on ``tck``, are not scanned, because they hold the
+block in scan mode while the chains shift. The chains are ordered by
+placement and hold 366 or 367 flip-flops each in the final layout.
+
+The chain description, a hand-off view, gives for each chain its ports, its
+length in flip-flops and its number of lockup latches, followed by every cell
+in shift order from ``scan_in`` with its kind, clock, floorplan column and
+instance name. Its lengths are the ones that the tester uses.
+
+A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) follows every
+flip-flop whose successor on the chain is on the other clock or in another
+floorplan column. It is transparent while the launching flip-flop's clock is
+low, so it holds the bit across the launching edge and adds no shift cycle.
+Each latch is placed beside its launching flip-flop and is clocked from that
+flip-flop's branch of the tree. The first stage of every synchronizer is
+stitched directly ahead of its own second stage, and no chain ends on a first
+stage.
+
+Shift and capture run at 25 MHz (40 ns), with clk and pclk driven from one
+tester edge. The shift mode of sign-off, in which ``scan_en`` is left free,
+times every path between clk and pclk as one synchronous pair at that period,
+for setup and hold at the slow and the fast corner. A capture cycle may
+therefore pulse clk and pclk together from one tester edge, or either clock
+alone. ``tck`` is not part of the capture, and the TAP stays in Run-Test/Idle.
+
+Scan mode (SCAN_CTRL bit 0) and ``scan_en`` act on the block as listed below.
+
+.. table:: Scan controls
+
+   ===================  ============================================================
+   Item                 Behaviour
+   ===================  ============================================================
+   Internal resets      Scan mode holds the resets of the clk and pclk domains and of
+                        the log inactive, including their synchronizers, so ``rst_n``
+                        and ``preset_n`` have no effect. The TAP reset is not affected.
+   Macros               Scan mode holds the memory enables of every A, B and BIST
+                        port low. The macros keep their contents, and their read data
+                        is not controlled by the chains, so patterns treat it as
+                        unknown. An MBIST run during scan mode fails, since its
+                        accesses are blocked.
+   Clock gates          ``scan_en`` high opens every clock gate. With ``scan_en`` low
+                        each gate follows its functional enable. This holds whatever
+                        scan mode is.
+   Flip-flops           ``scan_en`` high selects the chain input of every scanned
+                        flip-flop, also outside scan mode.
+   ===================  ============================================================
+
+``scan_en`` must therefore be low whenever scan mode is 0. The sequences for
+entering and leaving scan mode and for shift and capture are given in section
+11.2.
+
+11 Test access sequences
+========================
+
+The tester and chip integration reach scan and MBIST through the TAP with the
+sequences below. Every scan starts and ends in Run-Test/Idle. The host drives
+``tms`` and ``tdi`` after a falling edge of ``tck`` and samples ``tdo`` at the
+rising edge.
+
+11.1 TAP scans
+--------------
+
+An IR scan takes 10 rising edges of ``tck``. The table gives the state in
+which each edge occurs and the values that the host drives for it.
+
+.. table:: IR scan from Run-Test/Idle
+
+   =====  ==============  ===  ==============  =========================================
+   Edge   State           tms  tdi             Effect
+   =====  ==============  ===  ==============  =========================================
+   1      Run-Test/Idle   1    0               to Select-DR-Scan
+   2      Select-DR-Scan  1    0               to Select-IR-Scan
+   3      Select-IR-Scan  0    0               to Capture-IR
+   4      Capture-IR      0    0               shift stage loads 0101, to Shift-IR
+   5-7    Shift-IR        0    code bits 0-2   ``tdo`` gives captured bits 0-2
+   8      Shift-IR        1    code bit 3      ``tdo`` gives captured bit 3, to Exit1-IR
+   9      Exit1-IR        1    0               to Update-IR, instruction taken at the
+                                               falling edge that follows
+   10     Update-IR       0    0               to Run-Test/Idle
+   =====  ==============  ===  ==============  =========================================
+
+A DR scan of an n-bit register takes n+5 rising edges.
+
+.. table:: DR scan of n bits from Run-Test/Idle
+
+   ========  ==============  ===  ===============  ===================================
+   Edge      State           tms  tdi              Effect
+   ========  ==============  ===  ===============  ===================================
+   1         Run-Test/Idle   1    0                to Select-DR-Scan
+   2         Select-DR-Scan  0    0                to Capture-DR
+   3         Capture-DR      0    0                register captured, to Shift-DR
+   4 to n+2  Shift-DR        0    bits 0 to n-2    ``tdo`` gives captured bits 0 to n-2
+   n+3       Shift-DR        1    bit n-1          ``tdo`` gives captured bit n-1, to
+                                                   Exit1-DR
+   n+4       Exit1-DR        1    0                to Update-DR, update at the falling
+                                                   edge that follows
+   n+5       Update-DR       0    0                to Run-Test/Idle
+   ========  ==============  ===  ===============  ===================================
+
+11.2 Scan test
+--------------
+
+Scan mode is entered as follows.
+
+1. Hold ``scan_en`` low and ``trst_n`` high, with MBIST mode off. After a
+   reset of the TAP, keep ``tms`` high for five edges and then low for one to
+   reach Run-Test/Idle.
+2. IR scan of 0010 (SCAN_CTRL). ``tdo`` returns 0101.
+3. DR scan of 1 bit with ``tdi`` 1. ``tdo`` returns 0. At the falling edge of
+   ``tck`` in Update-DR scan mode is set, the internal resets are held
+   inactive and the macros are disabled.
+4. Optionally, a second DR scan of 1 returns 1, which confirms scan mode.
+5. Leave the TAP in Run-Test/Idle with ``tms`` low and ``trst_n`` high until
+   scan test ends, since Test-Logic-Reset ends scan mode. ``tck`` may stop.
+6. The tester stops the functional clocks and drives clk and pclk at 40 ns
+   from one tester edge.
+
+Each pattern is then shifted and captured as follows, with L the length of
+the longest chain in the chain description (367 in the final layout).
+
+1. Set ``scan_en`` high. For L cycles, drive ``scan_in[15:0]`` and pulse clk
+   and pclk together, with the scan port timing of section 2. A chain of n
+   flip-flops holds the last n bits driven on its input and shows at
+   ``scan_out`` the bit driven n cycles earlier. The bits shifted out are the
+   response of the previous pattern.
+2. Set ``scan_en`` low and apply the pattern's values at the functional
+   inputs.
+3. Give one capture cycle, in which one tester edge pulses clk and pclk
+   together, or either of them alone.
+4. Set ``scan_en`` high and shift L cycles as in step 1, which unloads the
+   response and loads the next pattern.
+
+Scan mode is left as follows. The chains leave every flip-flop in an
+arbitrary state, so both domains are reset on the way out.
+
+1. Set ``scan_en`` low and assert ``rst_n`` and ``preset_n``. They take no
+   effect while scan mode holds the internal resets inactive.
+2. Return clk and pclk to their functional sources.
+3. DR scan of 1 bit with ``tdi`` 0, with SCAN_CTRL still the instruction
+   (otherwise an IR scan of 0010 first). At the falling edge of ``tck`` in
+   Update-DR scan mode ends and both domains and the log enter reset.
+   Test-Logic-Reset, by ``trst_n`` or ``tms``, ends scan mode the same way.
+4. Hold ``rst_n`` and ``preset_n`` for their minimum length (section 6) with
+   the clocks running, then release them.
+5. Arm the unit as after ``rst_n`` (section 11.4).
+
+11.3 MBIST run
+--------------
+
+A run on the macros selected by the 13-bit mask S (bit k for macro k, section
+7) goes as follows. The values given are those for all 13 macros.
+
+1. Stop the test controller and the DMA, and hold ``scan_en`` low with scan
+   mode off. MBIST mode disarms the unit (section 7).
+2. IR scan of 0011 (MBIST_CTRL).
+3. DR scan of 15 bits with MODE 1, START 0 and SELECT S, which is the value
+   4S+1 (0x7FFD). MBIST mode is set at the falling edge of ``tck`` in
+   Update-DR.
+4. DR scan of 15 bits with MODE 1, START 1 and SELECT S, which is 4S+3
+   (0x7FFF). ``tdo`` returns the value of step 3. START rises at the falling
+   edge of ``tck`` in Update-DR, and the run starts once the clk domain has
+   completed its MBIST entry.
+5. IR scan of 0100 (MBIST_STATUS). The first status capture then falls on
+   the fourteenth rising edge of ``tck`` after the Update-DR of step 4, past
+   the eight edges of section 8.4, so every capture shows the new run.
+6. DR scan of 16 bits with ``tdi`` 0, repeated until bits 2:0 read 011. The
+   run ends within the length given in section 7. A host that does not poll
+   waits that long in Run-Test/Idle and reads once. A run that has not ended
+   by then has failed.
+7. Bits 15:3 of the last capture are the fail flags of macros 0 to 12. The
+   run passes when the flag of every selected macro is 0, and a passing run
+   reads 0x0003.
+8. For another run, return to step 2 and repeat from there. Step 3 writes
+   START 0, so that step 4 gives a new rising edge.
+9. To leave MBIST mode, IR scan of 0011 and a DR scan of 15 bits with the
+   value 0. Test-Logic-Reset ends MBIST mode too. Leaving during a run aborts
+   it. The results stay readable in MBIST_STATUS and STATUS.
+10. Arm the unit again (section 11.4).
+
+11.4 Re-arming the unit
+-----------------------
+
+After ``rst_n``, and after scan test, which ends with ``rst_n``, the unit is
+armed by the procedure of section 6. Every clk register then holds its reset
+value and is written again.
+
+On leaving MBIST mode, by MBIST_CTRL or by a TAP reset, the unit is disarmed.
+CTRL.ENABLE is 0, ``load_ready`` and ``status_store_ready`` stay low and
+``status_log_full`` stays high until software arms the unit. The store halves
+are empty and the log has been emptied. MBIST mode resets no other register,
+so PATTERN_LENGTH, START_PATTERN, TEST_PATTERNS and LOC_CTRL keep their
+values. Software re-arms the unit as follows.
+
+1. Read STATUS until bits 4:0 read 00010, which shows MBIST mode ended in
+   the clk domain (bit 3) and the log out of reset (bit 4). A write of
+   CTRL.ENABLE before bit 3 clears is ignored.
+2. If MBIST interrupted a test, abort the test controller and the DMA.
+3. Write START_PATTERN with the number of the pattern to run or repeat, and
+   PATTERN_LENGTH, TEST_PATTERNS and LOC_CTRL where they change. Write CTRL
+   with ENABLE 1, and with CLEAR 1 where the counters start again.
+4. Restart the DMA at word 0 of that pattern, then the test controller at
+   shift 0 of the same pattern.

@@ -221,7 +221,9 @@ passes between clk and pclk flip-flops in either direction, and between two
 distant branches of one clock tree. No chain ends on the first stage of a
 synchronizer. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
 ``scan_en``. In scan mode the macros are held disabled and the internal resets
-inactive. Each capture cycle pulses either clk or pclk, never both.
+inactive. A capture cycle may pulse clk and pclk together from one tester
+edge, since the shift mode times the paths between them as one synchronous
+pair at 25 MHz.
 
 MBIST runs March C- on every macro at its port's functional clock: all 13 A
 ports in parallel on clk, then the five log B ports on pclk. At 10 operations
