@@ -406,6 +406,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous [[[lindex $loads 0] findITerm X] getNet]
     } elseif {[llength $loads] > 0} {
         scan_error "scan_in\[$chain\] already has loads"
+    } else {
+        # Placement drops the port buffer of an input that reads nothing, so
+        # the chain input gets one of its own beside its pin
+        set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+        set buffer [odb::dbInst_create $scan_block [$db findMaster sg13g2_buf_4] scan_in_buffer_$chain]
+        $buffer setLocation [expr {[$pin_box xMax] + round(5 * $dbu)}] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $scan_block scan_in_net_$chain]
+        [$buffer findITerm X] connect $previous
     }
 
     set entries {}
