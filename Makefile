@@ -29,7 +29,7 @@ KIT_GDS         := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 KIT_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
 KIT_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: synth floorplan place cts route eco finish views layout signoff ci ci-flow equiv clean FORCE
+.PHONY: synth floorplan place cts route eco finish views layout signoff release ci ci-flow equiv clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -212,6 +212,10 @@ ci-flow: place
 # power loads and the project's own checks of the final layout
 signoff: layout
 	bash scripts/run_signoff.sh
+
+# The same with the release bars, on a commit that holds the recorded figures
+release: layout
+	SIGNOFF_RUN=release bash scripts/run_signoff.sh
 
 # Every landing check, with a tally
 ci:

@@ -24,22 +24,27 @@ step() {
     fi
 }
 
-# Only SIGNOFF PASS signs off. The release run takes every check and the
-# release bars, with nothing open; the power run of the second load takes
-# its own groups.
+# Only SIGNOFF PASS signs off. The sign-off run records its figures in
+# runs/signoff.csv; the release run (SIGNOFF_RUN=release) takes every check
+# and the release bars with nothing open, and compares its figures with that
+# record. The power run of the second load takes its own groups.
 signoff_step() {
     local out=$1
     local verdict=$2
     shift 2
     signoff run signoff/sdu.toml --out "$out" "$@" | tee "$out.txt"
     local status=${PIPESTATUS[0]}
-    [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF ($verdict)\$"
+    [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF ($verdict) "
 }
 
 mkdir -p build/signoff
 
 # ---------------------------------------------------------------- sign-off command
-step signoff-release signoff_step build/signoff/sdu PASS --release --record
+if [ "${SIGNOFF_RUN:-record}" = release ]; then
+    step signoff-release signoff_step build/signoff/sdu PASS --release
+else
+    step signoff signoff_step build/signoff/sdu PASS --record
+fi
 step signoff-mbist-load signoff_step build/signoff/sdu-mbist "PASS|PARTIAL" -D load=mbist --only power,ir
 
 # ---------------------------------------------------------------- own checks
