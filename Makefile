@@ -192,6 +192,10 @@ $(BUILD_DIR)/%.png.hash: $(BUILD_DIR)/%.odb $(SETUP) flow/$(DESIGN)/image.tcl FO
 $(BUILD_DIR)/4_cts.png $(BUILD_DIR)/5_route.png $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.png.hash
 	$(call run_logged,SDU_STAGE=$* $(OPENROAD_CMD) flow/$(DESIGN)/image.tcl,$(BUILD_DIR)/$*_image.log)
 
+# The README's picture of the final layout, reduced from the final stage's
+doc/images/sdu_layout.png: $(BUILD_DIR)/6_final.png
+	convert $< -resize 1000x -colors 256 $@
+
 # ================================================================ CI
 CHECK_CMD = FLOORPLAN_DEF=$(BUILD_DIR)/2_1_floorplan.def PLACED_DEF=$(BUILD_DIR)/3_place.def \
             $(OPENROAD_CMD) scripts/check_floorplan.tcl

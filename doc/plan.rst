@@ -129,7 +129,7 @@ Sign-off closes four modes.
    Mode    Clocks (ns)                   Case analysis
    ======  ============================  =======================================================
    func    clk 8.333, pclk 20, tck 50    scan mode 0, scan enable 0, MBIST mode 0
-   shift   clk 40, pclk 40, tck 50       scan mode 1, scan enable 1
+   shift   clk 40, pclk 40, tck 50       scan mode 1, scan enable free for shift and capture
    mbist   clk 8.333, pclk 20, tck 50    MBIST mode 1 on the synchronizer outputs, scan mode 0
    tap     clk 8.333, pclk 20, tck 50    scan enable 0 only
    ======  ============================  =======================================================
@@ -179,16 +179,18 @@ corner, after the setup uncertainty.
 The outline is a 4:1 strip at 54% starting utilization, counting standard
 cells and macros over the core at the floorplan. With about 0.6 mm2 of
 standard cells and 1.954 mm2 of macros the core is about 4.73 mm2, which is
-about 4,350 um by 1,090 um. The flow computes the outline from the measured
-synthesis area, and it is fixed at RTL freeze.
+about 4,350 um by 1,090 um. The outline was computed from the synthesis area
+at RTL freeze and is now fixed: a core of 4,218.72 um by 1,054.62 um in a die
+of 4,238.88 um by 1,069.74 um, which gave 53.9% at the floorplan.
 
 Each slice is a column one store macro wide (784.5 um). From north to south a
 column holds the band of chain input registers, the half-0 store macro (R0,
 pins facing south), the slice channel with the compare and counter logic, the
 half-1 store macro (MX, pins facing north into the same channel), the log
 macro (R0, pins facing south) and a south band with the load registers and the
-log write lane. The macros take 602 um of the height, which leaves about 485
-um for the north band, the channel and the south band.
+log write lane. The macros take 602 um of the height, and the free height is
+shared 36% to the south band, which carries the write buses of all five log
+macros along the strip, 45% to the channel and 19% to the north band.
 
 From west to east the columns are slice 0, slice 1, the centre column, slice
 2 and slice 3. The centre column holds the header log macro (685.5 um) and the
@@ -234,10 +236,13 @@ the 40,000-cycle limit.
 9 Power
 =======
 
-The grid has Metal1 rails, horizontal Metal5 straps that also cross every
-macro to reach its Metal4 supply pins, and vertical TopMetal1 straps. The
-block's supply pins are on TopMetal1 at five places along the length for each
-rail, under the chip's TopMetal2 straps. No shape is drawn on TopMetal2.
+The grid has Metal1 rails tied by via stacks to vertical TopMetal1 straps of
+2.4 um, a strap of each rail every 45.6 um, and horizontal Metal5 straps
+that carry the current along the strip. The Metal5 straps lie across the
+macro rows only, where they also reach the macros' Metal4 supply pins, so
+that the channels keep their Metal5 tracks. The block's supply pins are on
+TopMetal1 at five places along the length for each rail, under the chip's
+TopMetal2 straps. No shape is drawn on TopMetal2.
 
 The static IR-drop limit is 2% per rail at 1.25 times the higher of two
 loads, which is 1.6% at the load's own power. The two loads are a shift burst
