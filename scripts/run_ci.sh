@@ -45,6 +45,7 @@ step equivalence make equiv
 placed="SCAN_DEF=build/sdu/3_place.def SCAN_NETLIST=build/sdu/3_place.v SCAN_CHAINS=build/sdu/sdu.scan_chains SCAN_DIR=build/sdu/scan"
 step scan-chains make scan-check $placed
 step scan-shift make scan-sim $placed
+step scan-capture make scan-capture $placed CAPTURE_DIR=build/sdu/capture_placed
 step reset-x-rtl make reset-x-rtl
 step reset-x-placed make reset-x
 step signoff-early signoff_step build/signoff/ci-early --early build/sdu/3_place.def
