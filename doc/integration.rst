@@ -1,41 +1,169 @@
 .. ============================================================================
-.. integration.rst  Notes for chip integration of Sperrylite-SDU
+.. integration.rst  Hand-off notes for chip integration of Sperrylite-SDU
 .. ============================================================================
 
 ===========================
 Integration notes
 ===========================
 
-1 Placement and supply
-======================
+1 Block and views
+=================
 
-The block is a 4:1 strip to be placed between the CPU cluster (north) and the
-flash array (south). The chain inputs are on the north edge, each group of 32
-over its own slice, and the load port, status and APB ports are on the south
-edge. The TAP and scan ports are on the west edge. The pin orders for the
-north and south neighbours are hand-off views built by make.
+Sperrylite-SDU is delivered as one hardened block, ``sdu``: a 4:1 strip of
+4,238.88 um by 1,069.74 um to be placed between the CPU cluster (north) and
+the flash array (south). ``make views`` builds every view from the final
+routed database into ``build/sdu/views``. Nothing generated is committed.
+The figures in these notes come from the sign-off run of release 1.0
+(``runs/08_release.rst``), which built the views listed below. CORNER and
+MODE stand for each corner and mode named beside them.
 
-The block routes signals on Metal1 to TopMetal1 and draws nothing on
-TopMetal2, which belongs to the chip. Its supply pins are on TopMetal1 at five
-places along the length for each rail, and the chip's TopMetal2 straps must
-reach each of them. The IR-drop limit of the Statement of Work (section 4) is
-shared between the block and the chip grid. The block's own share is given in
-the README with the run that measured it.
+.. table:: Hand-off views
 
-2 Clocks and resets
-===================
+   ========================  =========================  ================================================
+   File                      Corners or modes           Contents
+   ========================  =========================  ================================================
+   ``sdu.gds``               -                          layout with the kit's cells and SRAMs merged,
+                                                        nothing on TopMetal2
+   ``sdu.lef``               -                          abstract: every pin on its layer and edge,
+                                                        obstructions on Metal1 to TopMetal1
+   ``sdu_slow.lib``          1.08 V, 125 C              timing model, written in a session of its own
+   ``sdu_typ.lib``           1.20 V, 25 C               timing model, written in a session of its own
+   ``sdu_fast.lib``          1.32 V, -40 C              timing model, written in a session of its own
+   ``sdu.v``                 -                          scan-inserted netlist without fill
+   ``sdu.scan_chains``       -                          chain description (section 5)
+   ``sdu_CORNER.spef``       slow, typ, fast            extracted parasitics
+   ``sdu_MODE.sdc``          func, shift, mbist, tap    constraints of each mode as the block was
+                                                        closed, with the port budgets of section 3
+   ``sdu_north.pins``        -                          north edge pins, west to east
+   ``sdu_south.pins``        -                          south edge pins, west to east
+   ``sdu_west.pins``         -                          west edge pins, south to north
+   ========================  =========================  ================================================
 
-clk, pclk and tck are asynchronous in functional use. The block has no
-generated clock. Each reset is asserted asynchronously and must be held for
-at least the length given in the interface specification, section 6, with
-the clocks running. The block's port outputs change only at edges of their
-own clocks, also when a reset is asserted.
+Each pin order gives the port, its direction, its layer and its position
+along the edge in microns from the die origin. Signal pins are on Metal2 on
+the long edges and on Metal3 on the west edge. The timing models are checked
+against the flat timing of the block by ``make model-check`` (section 3).
 
-The DMA and the test controller do not see a reset of the block. Software
-must abort and restart both at a pattern boundary after ``rst_n``, as the
-interface specification, section 6, describes.
+2 Clocks
+========
 
-3 Test controller
+clk, pclk and tck are asynchronous in functional use, and the block has no
+generated clock. Insertion delay is the mean arrival of a clock at the
+registers' clock pins from the block's clock port, and skew is the spread of
+those arrivals. The chip's trees must be balanced to the block's ports with
+these delays, because the port budgets of section 3 count from the mean
+arrival at the block's port registers.
+
+.. table:: Clock insertion delay and skew (run 08)
+
+   =====  ==================  =========  ==================  =========
+   Clock  Insertion, slow     Skew slow  Insertion, fast     Skew fast
+   =====  ==================  =========  ==================  =========
+   clk    1.906 ns            0.249 ns   0.771 ns            0.095 ns
+   pclk   1.960 ns            0.053 ns   0.808 ns            0.024 ns
+   tck    0.807 ns            0.016 ns   0.343 ns            0.011 ns
+   =====  ==================  =========  ==================  =========
+
+The SRAMs are clocked ahead of the registers (0.74 ns for clk at slow) to
+serve their read paths; this is inside the block. The figures come from the
+flow's corner reports of the run (``build/sdu/6_final_CORNER.figures``).
+
+In scan test clk and pclk come from one tester edge at 25 MHz. The pclk
+tree carries 9 delay buffers at its root, so that its mean arrival equals
+clk's at slow (1.921 against 1.967 ns).
+
+3 Port budgets
+==============
+
+The block was closed to the budgets below at both corners, with a 10 fF
+load on every output and an ``sg13g2_buf_4`` driving every input. An input
+budget is the latest arrival at the block pin after the launching clock edge
+at the block's mean port-register arrival; the chip's logic and wiring must
+deliver within it. An output budget is the time that the chip's capture path
+may take after the block pin, so the block delivers within the period less
+that budget. Every port has a hold budget of 0 ns: the chip must not change
+an input before the clock edge at the block's registers, and may capture an
+output from the edge on.
+
+.. table:: Port budgets
+
+   ===================================  =====================  ==========  ===========
+   Ports                                Clock                  Input       Output
+   ===================================  =====================  ==========  ===========
+   ``chain_resp``, ``chain_shift``      clk                    4.5 ns      -
+   ``load_valid``, ``load_data``        clk                    3.7 ns      -
+   ``load_ready``, ``status_*``         clk                    -           3.3 ns
+   ``apb_*``                            pclk                   8.0 ns      8.0 ns
+   ``tms``, ``tdi``, ``tdo``            tck                    20.0 ns     20.0 ns
+   ``scan_in``, ``scan_en``,            clk                    16.0 ns in  16.0 ns in
+   ``scan_out``                                                shift       shift
+   ===================================  =====================  ==========  ===========
+
+The resets are asynchronous. ``rst_n`` must reach the block's reset
+synchronizers within 4 ns, ``preset_n`` within 8 ns and ``trst_n`` within
+20 ns; a timing model cannot carry these bounds, so the chip times them from
+the netlist. ``make model-check`` compares the model's setup and hold at
+every other port with the flat timing of the block at slow and fast, in func
+and shift, and passes within 30 ps. The model cannot give the clock
+reconvergence credit of an output's launching register, at most 0.08 ns on
+the APB outputs, so it is slightly pessimistic there.
+
+4 Supply
+========
+
+The block's supply pins are on TopMetal1 straps, five for each rail, spread
+along the strip. The chip's TopMetal2 straps must land on each of them. The
+block draws nothing on TopMetal2. A TopMetal2 line wider than 5 um must keep
+5 um from its neighbour where they run side by side for over 50 um (the
+kit's rule TM2.bR), which applies to the chip's straps over the block too.
+
+.. table:: Supply taps and their VDD currents (run 08)
+
+   ====  ==========  ==========  =====================  =====================
+   Tap   VDD at x    VSS at x    Current, burst load    Current, MBIST load
+   ====  ==========  ==========  =====================  =====================
+   1     454.1 um    431.3 um    10.44 mA               18.87 mA
+   2     1,274.9 um  1,297.7 um  13.10 mA               20.05 mA
+   3     2,141.3 um  2,118.5 um  11.45 mA               10.30 mA
+   4     2,962.1 um  2,984.9 um  12.58 mA               19.44 mA
+   5     3,828.5 um  3,805.7 um  10.44 mA               18.80 mA
+   ====  ==========  ==========  =====================  =====================
+
+Each tap runs the full height of the core (y from 10.7 to 1,062.8 um). The
+currents come from the sign-off IR run of each load, summed over the vias
+below each tap strap by ``scripts/tap_currents.py``. VSS carries the same
+within 0.7 mA a tap. The all-fail burst draws 69.6 mW (58.0 mA) and the
+parallel MBIST A pass 105.0 mW (87.5 mA), the heavier load. The centre tap
+carries less in MBIST, since the centre column holds one macro of thirteen.
+
+The Statement of Work allows 2% of the supply at 1.25 times the heavier
+load, shared between the block and the chip's grid. The block's own drop,
+with ideal supplies at its taps, is 0.158% at the MBIST load and 0.167% at
+the burst load, each at its own power. At 1.25 times the larger of the two
+that is 0.21% (2.5 mV), so 1.79% of the supply (21.5 mV) is left for the
+chip's grid up to the taps.
+
+5 Test
+======
+
+Scan mode is set through the TAP (SCAN_CTRL) before the tester stops the
+functional clocks. The block has 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, each of 366 or 367 flip-flops, with lockup latches where a
+chain changes clock or tree branch. ``sdu.scan_chains`` gives for each chain
+its ports, its length, its lockup latches, the clocks it crosses and every
+cell in shift order. In shift, clk and pclk run at 25 MHz from one tester
+edge. A capture cycle may pulse both clocks together, because the shift mode
+times the paths between them as one synchronous pair at both corners.
+
+MBIST is started through the TAP (MBIST_CTRL) and read through MBIST_STATUS
+or the STATUS register. A run on all 13 macros sets both done bits 145.4 us
+after START. After MBIST, as after ``rst_n``, the unit is disarmed and
+software must re-arm it at a pattern boundary. The interface specification
+gives the register map (section 8), the run length of each pass (section 7),
+the resets and the re-arm procedure (section 6) and the test sequences step
+by step (section 10).
+
+6 Test controller
 =================
 
 The controller must send strobes no more often than every second clk cycle,
@@ -43,17 +171,21 @@ and must stop within 4 strobes after ``status_log_full`` rises or
 ``status_store_ready`` falls at the pin. The log-full threshold and the store
 margin are derived from this reaction time (interface specification, section
 3.6). A controller that reacts more slowly can lose records or cause
-underruns, which the counters then show.
+underruns, which the counters then show. The DMA and the test controller do
+not see a reset of the block.
 
-4 Production test
-=================
+7 Not checked and open
+======================
 
-Scan mode is set through the TAP (SCAN_CTRL) before the tester stops the
-functional clocks. In shift, clk and pclk run at 25 MHz from one tester
-edge. Each capture cycle must pulse either clk or pclk, never both, because
-the paths between the two domains are timed only as asynchronous crossings.
-The chain description hand-off view lists the flip-flops of each chain in
-shift order and the lockup latches.
+These items were not checked or stay open; the README keeps the full list.
 
-MBIST is started through the TAP (MBIST_CTRL) and read through MBIST_STATUS
-or the STATUS register. After MBIST the unit must be armed again.
+- The timing models do not carry the reset bounds of section 3; the chip
+  times the resets from the netlist.
+- The typical timing model and the mbist and tap modes are not compared
+  with flat timing by the model check.
+- The capture test compares every scan flop whose captured value is known in
+  zero-delay simulation. About 550 flops that capture SRAM read data are
+  unknown there, because scan mode holds the macros disabled, and are listed
+  rather than compared. Capture timing rests on the shift mode of sign-off.
+- The block's crossings are searched by sign-off in every mode; the static
+  test controls (scan mode, macro select) are taken on their written reason.

@@ -648,7 +648,7 @@ falling edge of ``tck``. Either way the instruction becomes IDCODE, and
 SCAN_CTRL and MBIST_CTRL become 0, which ends scan mode and MBIST mode and
 aborts a run in progress. The MBIST results stay in the controllers. A TAP
 reset in MBIST mode leaves the unit disarmed, as any exit from MBIST mode does
-(section 11.4).
+(section 10.4).
 
 9 Scan
 ======
@@ -705,9 +705,9 @@ Scan mode (SCAN_CTRL bit 0) and ``scan_en`` act on the block as listed below.
 
 ``scan_en`` must therefore be low whenever scan mode is 0. The sequences for
 entering and leaving scan mode and for shift and capture are given in section
-11.2.
+10.2.
 
-11 Test access sequences
+10 Test access sequences
 ========================
 
 The tester and chip integration reach scan and MBIST through the TAP with the
@@ -715,7 +715,7 @@ sequences below. Every scan starts and ends in Run-Test/Idle. The host drives
 ``tms`` and ``tdi`` after a falling edge of ``tck`` and samples ``tdo`` at the
 rising edge.
 
-11.1 TAP scans
+10.1 TAP scans
 --------------
 
 An IR scan takes 10 rising edges of ``tck``. The table gives the state in
@@ -755,7 +755,7 @@ A DR scan of an n-bit register takes n+5 rising edges.
    n+5       Update-DR       0    0                to Run-Test/Idle
    ========  ==============  ===  ===============  ===================================
 
-11.2 Scan test
+10.2 Scan test
 --------------
 
 Scan mode is entered as follows.
@@ -800,9 +800,9 @@ arbitrary state, so both domains are reset on the way out.
    Test-Logic-Reset, by ``trst_n`` or ``tms``, ends scan mode the same way.
 4. Hold ``rst_n`` and ``preset_n`` for their minimum length (section 6) with
    the clocks running, then release them.
-5. Arm the unit as after ``rst_n`` (section 11.4).
+5. Arm the unit as after ``rst_n`` (section 10.4).
 
-11.3 MBIST run
+10.3 MBIST run
 --------------
 
 A run on the macros selected by the 13-bit mask S (bit k for macro k, section
@@ -833,9 +833,9 @@ A run on the macros selected by the 13-bit mask S (bit k for macro k, section
 9. To leave MBIST mode, IR scan of 0011 and a DR scan of 15 bits with the
    value 0. Test-Logic-Reset ends MBIST mode too. Leaving during a run aborts
    it. The results stay readable in MBIST_STATUS and STATUS.
-10. Arm the unit again (section 11.4).
+10. Arm the unit again (section 10.4).
 
-11.4 Re-arming the unit
+10.4 Re-arming the unit
 -----------------------
 
 After ``rst_n``, and after scan test, which ends with ``rst_n``, the unit is

@@ -24,7 +24,12 @@ that decided something.
    04    b93d82c   clock tree   +0.021   0      +0.078   -         -      31,864, 57.9%     04_clock_tree
    05    b93d82c   final        +1.254   0      +0.078   2 edges   0      33,396, 58.2%     05_first_layout
    06    dc97c4b   sign-off     +1.270   0      +0.073   2 edges   0      33,396, 58.2%     06_signoff
+   07    de4c8ca   final        +1.488   0      +0.091   0         0      31,670, 58.0%     07_closure
+   08    5cd3e24   sign-off     +1.396   0      +0.054   0         0      31,359, 57.9%     08_release
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
-the tree is built.
+the tree is built. The overflow of runs 05 and 06 was counted from the
+router's congestion report, which the router writes only when an edge is
+short, so the count could come from an earlier run's file (run 07). From run
+07 on it is the router's own final figure in tracks.
