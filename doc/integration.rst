@@ -187,5 +187,9 @@ These items were not checked or stay open; the README keeps the full list.
   zero-delay simulation. About 550 flops that capture SRAM read data are
   unknown there, because scan mode holds the macros disabled, and are listed
   rather than compared. Capture timing rests on the shift mode of sign-off.
-- The block's crossings are searched by sign-off in every mode; the static
-  test controls (scan mode, macro select) are taken on their written reason.
+- Sign-off's crossing search holds ``scan_en`` at 0, so paths along the
+  chains are not searched as crossings (shift and capture timing covers
+  them), and the static test controls (scan mode, macro select) are taken on
+  their written reason.
+- Metal density was not checked by sign-off, and the SRAM macros are the
+  kit's black boxes in DRC and LVS.
