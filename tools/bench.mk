@@ -8,6 +8,7 @@ BUILD_DIR ?= build/sdu
 BENCH_RANDOM_DIR   ?= $(BUILD_DIR)/bench_random_state
 BENCH_RANDOM_RUNS  ?= rst_core rst_apb rst_min
 BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_DESIGN       ?= design.json
 
 # Event-driven, four states outside sdu; every register and memory of sdu
 # starts two-state from the drawn seed
@@ -31,8 +32,8 @@ bench-random-state:
 	@status=0; \
 	echo "bench random state: event-driven, sdu from a random state"; \
 	BENCH_RUN_CMD='$(BENCH_EVENT_RUN)' BENCH_RANDOM_RUNS='$(BENCH_RANDOM_RUNS)' BENCH_RANDOM_SEEDS='$(BENCH_RANDOM_SEEDS)' \
-	    sh scripts/bench_random_state.sh $(BENCH_RANDOM_DIR)/event || status=1; \
+	    BENCH_DESIGN='$(BENCH_DESIGN)' sh scripts/bench_random_state.sh $(BENCH_RANDOM_DIR)/event || status=1; \
 	echo "bench random state: compiled, every variable from a random state"; \
 	BENCH_BUILD_CMD='$(BENCH_COMPILED_BUILD)' BENCH_RUN_CMD='$(BENCH_COMPILED_RUN)' BENCH_RANDOM_RUNS='$(BENCH_RANDOM_RUNS)' \
-	    BENCH_RANDOM_SEEDS='$(BENCH_RANDOM_SEEDS)' sh scripts/bench_random_state.sh $(BENCH_COMPILED_DIR) || status=1; \
+	    BENCH_RANDOM_SEEDS='$(BENCH_RANDOM_SEEDS)' BENCH_DESIGN='$(BENCH_DESIGN)' sh scripts/bench_random_state.sh $(BENCH_COMPILED_DIR) || status=1; \
 	exit $$status

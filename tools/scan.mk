@@ -64,14 +64,23 @@ scan-sim:
 	    sh scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)
 
 # ---------------------------------------------------------------- capture
-# One capture cycle with scan_en low on the same inputs as the shift
+# Capture cycles with scan_en low on the same inputs as the shift
 # simulation, every captured bit checked against the flop's D pin
-CAPTURE_DIR     ?= $(SCAN_DIR)/capture
-CAPTURE_SEED    ?= $(SCAN_SEED)
-CAPTURE_SIM_CMD  = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top capture_tb
+CAPTURE_DIR      ?= $(SCAN_DIR)/capture
+CAPTURE_SEED     ?= $(SCAN_SEED)
+CAPTURE_SIM_CMD   = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top capture_tb
+
+# CAPTURE_BYPASS=1 is for a netlist with the scan-mode read bypass of
+# release 1.1: no flop is excluded, an unknown fails, and every macro read
+# port must be captured through its bypass. A random pattern opens the read
+# registers of about half the ports, and a log port B reaches a register in
+# about one pattern of eight, hence the 64 patterns.
+CAPTURE_BYPASS   ?= 0
+CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_BYPASS)),64,1)
 
 .PHONY: scan-capture
 
 scan-capture:
 	CAPTURE_SIM_CMD="$(CAPTURE_SIM_CMD)" CAPTURE_SEED=$(CAPTURE_SEED) \
+	    CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_BYPASS=$(CAPTURE_BYPASS) \
 	    sh scripts/capture_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CAPTURE_DIR)

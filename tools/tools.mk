@@ -14,6 +14,9 @@ THREADS      := 8
 SYNTH_CMD     = BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" $(SYNTH_EXE) tools/synth.tcl
 SYNTH_VERSION = $(shell $(SYNTH_EXE) --version 2>&1 | head -1)
 
+# One SRAM wrapper of ECO 1 alone (WRAPPER, WRAPPER_FILE, BUILD_DIR)
+WRAPPER_SYNTH_CMD = $(SYNTH_EXE) tools/synth_wrapper.tcl
+
 # ---------------------------------------------------------------- layout
 # LAYOUT_CMD takes the script, LAYOUT_LOG the log that it writes
 LAYOUT_CMD     = BUILD_DIR=$(BUILD_DIR) $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
