@@ -26,10 +26,11 @@ mkdir -p "$work" || fail "cannot make $work"
 # ---------------------------------------------------------------- file list
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+description=$here/${BENCH_DESIGN:-design.json}
 design=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' \
-    "$here/design.json") || fail "cannot read design.json"
+    "$description") || fail "cannot read $description"
 bench=${BENCH_FILES:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-    "$here/design.json")} || fail "cannot read the bench files of design.json"
+    "$description")} || fail "cannot read the bench files of $description"
 {
     echo "+define+FUNCTIONAL"
     echo "+define+UNIT_DELAY="

@@ -24,7 +24,16 @@ python=${PYTHON_EXE:-python3}
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -s "$chains" ] || fail "no chain description $chains"
 mkdir -p "$work" || fail "cannot make $work"
-rm -f "$work/cells.txt" "$work/capture_refs.svh" "$work/sim.log" "$work/excluded.txt"
+rm -f "$work/cells.txt" "$work/capture_refs.svh" "$work/read_ports.txt" "$work/sim.log" "$work/excluded.txt"
+bypass=${CAPTURE_BYPASS:-0}
+patterns=${CAPTURE_PATTERNS:-1}
+case $bypass in
+    0|1) ;;
+    *) fail "CAPTURE_BYPASS is $bypass, not 0 or 1" ;;
+esac
+case $patterns in
+    ''|*[!0-9]*|0) fail "CAPTURE_PATTERNS is '$patterns', not a count of one or more" ;;
+esac
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -35,7 +44,10 @@ models="$cells/sg13g2_stdcell.v $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v $mem
 # paths, to find the clock gate of each flop, and to trace each functional D
 # input back to its source registers, macros and ports. The testbench gets a
 # table of the flops and an include file with a hierarchical reference to the
-# D and Q pins of each flop and to the enable of each clock gate.
+# D and Q pins of each flop and to the enable of each clock gate. The read
+# ports of the macros are listed with the flops downstream of each, either
+# directly or through the port's scan-mode bypass multiplexer, and the include
+# file gets a task that forces a port's bypass outputs to X.
 # shellcheck disable=SC2086
 "$python" - "$netlist" "$chains" "$work" $models <<'EOF' || fail "cannot build the cell table from $netlist and $chains"
 import re
@@ -128,6 +140,17 @@ def walk(net, through_latches=False):
     return net, inverted, latches
 
 
+def origin(net):
+    """Driving pin of a net behind buffers."""
+    while net in driver:
+        name, pin = driver[net]
+        cell, pins = instances[name]
+        if not re.match(r"sg13g2_(buf|dlygate)", cell):
+            return name, pin
+        net = pins["A"][0]
+    return None
+
+
 def clock_of(net):
     """Clock port and clock gate behind a clock pin."""
     gate = None
@@ -150,11 +173,16 @@ sequential = re.compile(r"sg13g2_(sdfrbpq|dfrbpq|dllrq|slgcp)")
 
 
 def cone(net):
-    """Registers, macros and ports that a net depends on within one cycle."""
+    """Registers and macro read ports that a net depends on within one cycle.
+
+    A bypass multiplexer counts as an ordinary cell, but its input from the
+    macro is not followed, because scan mode selects the bypass value.
+    """
     seen = set()
     stack = [net]
     registers = set()
-    macro = False
+    direct = set()
+    bypassed = set()
     while stack:
         net = stack.pop()
         if net in seen:
@@ -162,17 +190,50 @@ def cone(net):
         seen.add(net)
         if net not in driver:
             continue
-        name, _ = driver[net]
+        name, pin = driver[net]
         cell, pins = instances[name]
         if cell.startswith("RM_"):
-            macro = True
+            direct.add(port_number[(name, pin)])
         elif sequential.match(cell):
             registers.add(name)
         else:
-            for pin, nets in pins.items():
-                if pin not in outputs[cell]:
+            skipped = None
+            if name in bypass:
+                port, skipped = bypass[name]
+                bypassed.add(port)
+            for input_pin, nets in pins.items():
+                if input_pin not in outputs[cell] and input_pin != skipped:
                     stack.extend(nets)
-    return registers, macro
+    return registers, direct, bypassed
+
+
+# ---------------------------------------------------------------- read ports
+# Every output bus of a macro is a read port. A two-input multiplexer with
+# exactly one data input on a port's read data is a bit of that port's bypass.
+ports = []
+port_number = {}
+for name in sorted(instances):
+    cell, pins = instances[name]
+    if cell.startswith("RM_"):
+        for pin in sorted(outputs[cell]):
+            port_number[(name, pin)] = len(ports)
+            ports.append({"macro": name, "pin": pin, "bits": len(pins.get(pin, [])), "nets": []})
+if len(ports) != 18:
+    stop(f"{len(ports)} macro read ports, not 18")
+
+bypass = {}
+for name, (cell, pins) in instances.items():
+    if not cell.startswith("sg13g2_mux2"):
+        continue
+    sides = [(pin, origin(pins[pin][0])) for pin in ("A0", "A1")]
+    sides = [(pin, source) for pin, source in sides if source in port_number]
+    if len(sides) == 1:
+        pin, source = sides[0]
+        bypass[name] = (port_number[source], pin)
+        ports[port_number[source]]["nets"].append(pins["X"][0])
+for port in ports:
+    if len(port["nets"]) > port["bits"]:
+        stop(f"{port['macro']} {port['pin']} has {len(port['nets'])} bypass multiplexers for {port['bits']} bits")
 
 
 # ---------------------------------------------------------------- chains
@@ -241,7 +302,8 @@ other = {"clk": "pclk", "pclk": "clk"}
 sources = set()
 for flop in flops:
     pins = instances[flop["name"]][1]
-    registers, flop["macro"] = cone(pins["D"][0])
+    registers, flop["direct"], flop["bypassed"] = cone(pins["D"][0])
+    flop["macro"] = bool(flop["direct"])
     flop["crossing"] = 0
     if any(domain.get(register) == other[flop["clock"]] for register in registers):
         flop["crossing"] = 1 if flop["clock"] == "pclk" else 2
@@ -262,12 +324,29 @@ for flop in flops:
 with open(f"{work}/cells.txt", "w") as table:
     table.write(f"cells {len(flops)} gates {len(gates)}\n")
     for number, name in enumerate(gates):
-        _, macro = cone(instances[name][1]["GATE"][0])
-        table.write(f"gate {number} {int(macro)} {name.lstrip(chr(92))}\n")
+        _, direct, _ = cone(instances[name][1]["GATE"][0])
+        table.write(f"gate {number} {int(bool(direct))} {name.lstrip(chr(92))}\n")
     for number, flop in enumerate(flops):
         gate = gate_number[flop["gate"]] if flop["gate"] else -1
         table.write(f"flop {number} {flop['chain']} {flop['position']} {gate} {int(flop['macro'])} "
                     f"{flop['crossing']} {flop['source']} {flop['invert']} {flop['name'].lstrip(chr(92))}\n")
+    table.write(f"ports {len(ports)}\n")
+    for number, port in enumerate(ports):
+        table.write(f"port {number} {port['bits']} {len(port['nets'])} {port['macro'].lstrip(chr(92))} {port['pin'][0]}\n")
+    reach = [(number, port, 1) for number, flop in enumerate(flops) for port in sorted(flop["bypassed"])]
+    reach += [(number, port, 0) for number, flop in enumerate(flops) for port in sorted(flop["direct"])]
+    table.write(f"reaches {len(reach)}\n")
+    for number, port, through in sorted(reach):
+        table.write(f"reach {number} {port} {through}\n")
+
+with open(f"{work}/read_ports.txt", "w") as listing:
+    for number, port in enumerate(ports):
+        listing.write(f"port {number} {port['macro'].lstrip(chr(92))} {port['pin'][0]}: "
+                      f"{len(port['nets'])} of {port['bits']} bits bypassed\n")
+        for flop in flops:
+            for ports_reached, how in ((flop["bypassed"], "bypass"), (flop["direct"], "direct")):
+                if number in ports_reached:
+                    listing.write(f"    {how:6s}  chain {flop['chain']:2d}  {flop['name'].lstrip(chr(92))}\n")
 
 
 def reference(name, pin):
@@ -280,11 +359,24 @@ with open(f"{work}/capture_refs.svh", "w") as refs:
         refs.write(f"assign cell_q[{number}] = {reference(flop['name'], 'Q')};\n")
     for number, name in enumerate(gates):
         refs.write(f"assign gate_open[{number}] = {reference(name, 'GATE')} | {reference(name, 'SCE')};\n")
+    for action, statement in (("poison", "force {} = 1'bx;"), ("restore", "release {};")):
+        refs.write(f"\ntask automatic {action}_bypass(input int port);\n  case (port)\n")
+        for number, port in enumerate(ports):
+            if port["nets"]:
+                refs.write(f"    {number}: begin\n")
+                for net in port["nets"]:
+                    target = f"dut.{net} " if net.startswith("\\") else f"dut.{net}"
+                    refs.write(f"      {statement.format(target)}\n")
+                refs.write("    end\n")
+        refs.write("    default: ;\n  endcase\nendtask\n")
 
 forced = sum(1 for flop in flops if flop["source"] >= 0)
 print(f"capture table: {len(flops)} flops in {len(chains)} chains, {len(gates)} clock gates, "
       f"{sum(flop['macro'] for flop in flops)} flops with a macro in their D cone, "
       f"{sum(1 for flop in flops if flop['crossing'])} crossing flops, {forced} of them loaded to change")
+print(f"capture table: {len(ports)} macro read ports, {sum(1 for port in ports if port['nets'])} with a bypass, "
+      f"{sum(len(port['nets']) for port in ports)} bypass multiplexers, "
+      f"{sum(1 for flop in flops if flop['bypassed'])} flops downstream of a bypass")
 EOF
 
 # ---------------------------------------------------------------- file list
@@ -311,14 +403,21 @@ done < "$work/files.f"
 seed=${CAPTURE_SEED:-1}
 start=$(date +%s)
 # shellcheck disable=SC2086
-$CAPTURE_SIM_CMD -f "$work/files.f" +cells="$work/cells.txt" +seed="$seed" > "$work/sim.log" 2>&1
+$CAPTURE_SIM_CMD -f "$work/files.f" +cells="$work/cells.txt" +seed="$seed" +patterns="$patterns" +bypass="$bypass" \
+    > "$work/sim.log" 2>&1
 status=$?
 echo "scan capture: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
-sed -n '/^chain  length/,/^CAPTURE /p' "$work/sim.log" | grep -v '^excluded '
-grep -E '^(crossing (clk|pclk)|load|mismatch|unexplained|forced) ' "$work/sim.log" | head -60
+grep '^pattern [0-9]*: ' "$work/sim.log" | head -100
+sed -n '/^read port /,/^CAPTURE /p' "$work/sim.log" | grep -v '^excluded '
+grep -E '^(load error|disturbed|unknown|mismatch|forced crossing|outside the traced)[ :]' "$work/sim.log" | head -60
+grep -E '^crossing (clk|pclk) ' "$work/sim.log" | head -40
 grep '^excluded ' "$work/sim.log" > "$work/excluded.txt"
-echo "scan capture: $(wc -l < "$work/excluded.txt") excluded flops listed in $work/excluded.txt"
+echo "scan capture: $(wc -l < "$work/excluded.txt") excluded flops listed in $work/excluded.txt," \
+     "flops downstream of each read port in $work/read_ports.txt"
 
+if result=$(grep '^CAPTURE FAIL: ' "$work/sim.log"); then
+    fail "${result#CAPTURE FAIL: }"
+fi
 [ $status -eq 0 ] || fail "the simulator exited with status $status, log $work/sim.log"
 result=$(grep '^CAPTURE PASS: ' "$work/sim.log") || fail "no pass line in $work/sim.log"
 echo "SCAN CAPTURE: PASS ${result#CAPTURE PASS: }"
