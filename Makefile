@@ -11,6 +11,8 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/bench.mk
 include mk/model.mk
+include mk/eco1.mk
+include tools/equiv.mk
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
@@ -29,7 +31,7 @@ KIT_GDS         := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 KIT_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
 KIT_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: synth floorplan place cts route eco finish views layout signoff release ci ci-flow equiv clean FORCE
+.PHONY: synth floorplan place cts route eco finish views layout signoff signoff-record release ci ci-flow equiv clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -119,6 +121,9 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.hash
 	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/4_cts.log)
 
 # ================================================================ routing
+# With ECO_START, an ECO script edits that routed database in place of the
+# clock tree and routing stages (mk/eco1.mk)
+ifeq ($(ECO_START),)
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/route.tcl
 
 $(BUILD_DIR)/5_route.hash: $(ROUTE_INPUTS) FORCE
@@ -126,6 +131,18 @@ $(BUILD_DIR)/5_route.hash: $(ROUTE_INPUTS) FORCE
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash
 	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/5_route.log)
+else
+ROUTE_INPUTS := $(ECO_START) $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(ECO_SCRIPT)
+
+$(BUILD_DIR)/5_route.hash: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash
+	$(call run_logged,ECO_START=$(ECO_START) $(LAYOUT_CMD) flow/$(DESIGN)/$(ECO_SCRIPT),$(BUILD_DIR)/5_route.log)
+
+$(BUILD_DIR)/$(DESIGN).scan_chains: $(dir $(ECO_START))$(DESIGN).scan_chains
+	cp $< $@
+endif
 
 # Repair rounds on the extracted routes, for the last violations
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/eco.tcl
@@ -212,13 +229,18 @@ ci-flow: place
 	@grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_floorplan.log
 
 # ================================================================ sign-off
-# The whole level from RTL to GDS and views, then the sign-off command on both
-# power loads and the project's own checks of the final layout
-signoff: layout
+# Release 1.0 from RTL to GDS and views, ECO 1 on its routed database, then
+# the sign-off command on both with both power loads and the project's own
+# checks of both layouts
+signoff: layout eco1
 	bash scripts/run_signoff.sh
 
+# The same, writing the figures of ECO 1 into runs/signoff.csv
+signoff-record: layout eco1
+	SIGNOFF_RUN=record bash scripts/run_signoff.sh
+
 # The same with the release bars, on a commit that holds the recorded figures
-release: layout
+release: layout eco1
 	SIGNOFF_RUN=release bash scripts/run_signoff.sh
 
 # Every landing check, with a tally
