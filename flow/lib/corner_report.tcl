@@ -69,6 +69,37 @@ foreach {mode kind} {func max shift min} {
 }
 close $channel
 
+# ---------------------------------------------------------------- read paths
+# Worst setup and hold of the macros' read data in each mode, and of the
+# scan-mode read bypass where the layout has one
+set read_pins [dict create store {} log_a {} log_b {} bypass {}]
+foreach cell [get_cells *] {
+    switch [get_property $cell ref_name] {
+        RM_IHPSG13_1P_512x64_c2_bm_bist {
+            dict lappend read_pins store {*}[get_pins [get_full_name $cell]/A_DOUT*]
+        }
+        RM_IHPSG13_2P_512x32_c2_bm_bist {
+            dict lappend read_pins log_a {*}[get_pins [get_full_name $cell]/A_DOUT*]
+            dict lappend read_pins log_b {*}[get_pins [get_full_name $cell]/B_DOUT*]
+        }
+    }
+}
+dict set read_pins bypass [get_pins -quiet eco1_*_mux/A0]
+set channel [open $build_dir/${stage}_${corner}_read_paths.rpt w]
+puts $channel [format "%-6s %-7s %5s %10s %10s" mode path pins setup_ns hold_ns]
+foreach mode $modes {
+    dict for {path pins} $read_pins {
+        set slacks {}
+        foreach kind {max min} {
+            set ends [expr {[llength $pins] ? [find_timing_paths -through $pins -path_delay $kind -scenes $mode \
+                                                   -group_path_count 1 -sort_by_slack] : {}}]
+            lappend slacks [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "untimed"}]
+        }
+        puts $channel [format "%-6s %-7s %5d %10s %10s" $mode $path [llength $pins] {*}$slacks]
+    }
+}
+close $channel
+
 # ---------------------------------------------------------------- clocks
 # Latencies from the functional mode; the slowest edge at a register clock
 # pin over all clocks
