@@ -25,9 +25,10 @@ step() {
 
 # Sign-off verdicts other than PASS, OPEN or PARTIAL fail the step
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/sdu.toml --out "$out" "$@" | tee "$out.txt"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" --out "$out" "$@" | tee "$out.txt"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
@@ -36,7 +37,7 @@ signoff_step() {
 step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; do command -v $tool >/dev/null || { echo "missing: $tool"; exit 1; }; done'
 
 # ---------------------------------------------------------------- RTL and bench
-step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step signoff-function signoff_step signoff/sdu.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step bench-random-state make bench-random-state
 
 # ---------------------------------------------------------------- flow
@@ -48,7 +49,13 @@ step scan-shift make scan-sim $placed
 step scan-capture make scan-capture $placed CAPTURE_DIR=build/sdu/capture_placed
 step reset-x-rtl make reset-x-rtl
 step reset-x-placed make reset-x
-step signoff-early signoff_step build/signoff/ci-early --early build/sdu/3_place.def
+step signoff-early signoff_step signoff/sdu.toml build/signoff/ci-early --early build/sdu/3_place.def
+
+# ---------------------------------------------------------------- ECO 1
+# The patched RTL and bench, and the wrappers against release 1.0
+step eco1-sources make eco1-src
+step eco1-function signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-function --only design,bench,coverage,mutants
+step eco1-equivalence make eco1-equiv
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

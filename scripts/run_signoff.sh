@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh  Sign-off of the final layout and the project's own checks
+# run_signoff.sh  Sign-off of release 1.0 and ECO 1 with own checks
 # ============================================================================
 set -uo pipefail
 
-build=${BUILD_DIR:-build/sdu}
+build=build/sdu
+eco=build/sdu_eco1
 passed=0
 failed=0
 failures=""
@@ -24,39 +25,74 @@ step() {
     fi
 }
 
-# Only SIGNOFF PASS signs off. The sign-off run records its figures in
-# runs/signoff.csv; the release run (SIGNOFF_RUN=release) takes every check
-# and the release bars with nothing open, and compares its figures with that
-# record. The power run of the second load takes its own groups.
-signoff_step() {
+# A sign-off run in the background, its output in OUT.txt and its exit
+# status in OUT.status
+signoff_start() {
+    local config=$1
+    local out=$2
+    shift 2
+    rm -f "$out.status"
+    ( signoff run "$config" --out "$out" "$@" > "$out.txt" 2>&1; echo $? > "$out.status" ) &
+}
+
+# Only SIGNOFF PASS signs off; the power runs of the second load take only
+# their own groups and end PARTIAL
+signoff_verdict() {
     local out=$1
     local verdict=$2
-    shift 2
-    signoff run signoff/sdu.toml --out "$out" "$@" | tee "$out.txt"
-    local status=${PIPESTATUS[0]}
-    [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF ($verdict) "
+    cat "$out.txt"
+    [ -f "$out.status" ] && [ "$(cat "$out.status")" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF ($verdict) "
 }
 
 mkdir -p build/signoff
 
 # ---------------------------------------------------------------- sign-off command
-if [ "${SIGNOFF_RUN:-record}" = release ]; then
-    step signoff-release signoff_step build/signoff/sdu PASS --release
-else
-    step signoff signoff_step build/signoff/sdu PASS --record
-fi
-step signoff-mbist-load signoff_step build/signoff/sdu-mbist "PASS|PARTIAL" -D load=mbist --only power,ir
+# Release 1.0 (sdu) is compared with its record in runs/signoff.csv. ECO 1
+# (sdu_eco1) is compared with its own rows, which SIGNOFF_RUN=record writes
+# once. SIGNOFF_RUN=release takes the release bars on both.
+case ${SIGNOFF_RUN:-signoff} in
+    release) sdu_flags=(--release); eco_flags=(--release) ;;
+    record)  sdu_flags=();          eco_flags=(--record) ;;
+    signoff) sdu_flags=();          eco_flags=() ;;
+    *) echo "unknown SIGNOFF_RUN ${SIGNOFF_RUN}"; exit 2 ;;
+esac
 
-# ---------------------------------------------------------------- own checks
+start=$(date +%s)
+signoff_start signoff/sdu.toml build/signoff/sdu "${sdu_flags[@]}"
+signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1 "${eco_flags[@]}"
+wait
+echo "sign-off runs of sdu and sdu_eco1 side by side: $(( $(date +%s) - start )) s"
+step signoff-sdu signoff_verdict build/signoff/sdu PASS
+step signoff-sdu_eco1 signoff_verdict build/signoff/sdu_eco1 PASS
+
+signoff_start signoff/sdu.toml build/signoff/sdu-mbist -D load=mbist --only power,ir
+signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1-mbist -D load=mbist --only power,ir
+wait
+step signoff-sdu-mbist-load signoff_verdict build/signoff/sdu-mbist "PASS|PARTIAL"
+step signoff-sdu_eco1-mbist-load signoff_verdict build/signoff/sdu_eco1-mbist "PASS|PARTIAL"
+
+# ---------------------------------------------------------------- own checks of release 1.0
 final="SCAN_DEF=$build/6_final.def SCAN_NETLIST=$build/6_final.v SCAN_CHAINS=$build/sdu.scan_chains SCAN_DIR=$build/scan_final"
-step scan-chains make scan-check $final SCAN_TOLERANCE=20
-step scan-shift make scan-sim $final
-step scan-capture make scan-capture $final CAPTURE_DIR=$build/capture_final
-step timing-model make model-check
-step reset-x make reset-x RESET_NETLIST=$build/6_final.v
-step bench-random-state make bench-random-state
-step floorplan make ci-flow
-step topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $build/6_final.gds
+step sdu-scan-chains make scan-check $final SCAN_TOLERANCE=20
+step sdu-scan-shift make scan-sim $final
+step sdu-scan-capture make scan-capture $final CAPTURE_DIR=$build/capture_final
+step sdu-timing-model make model-check
+step sdu-reset-x make reset-x RESET_NETLIST=$build/6_final.v
+step sdu-bench-random-state make bench-random-state
+step sdu-floorplan make ci-flow
+step sdu-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $build/6_final.gds
+
+# ---------------------------------------------------------------- own checks of ECO 1
+final="SCAN_DEF=$eco/6_final.def SCAN_NETLIST=$eco/6_final.v SCAN_CHAINS=$eco/sdu.scan_chains SCAN_DIR=$eco/scan_final"
+step eco1-scan-chains make scan-check $final SCAN_TOLERANCE=20
+step eco1-scan-shift make scan-sim $final
+step eco1-scan-capture make scan-capture $final CAPTURE_DIR=$eco/capture_final CAPTURE_BYPASS=1
+step eco1-timing-model make model-check BUILD_DIR=$eco
+step eco1-views python3 scripts/compare_views.py --release $build/views --eco $eco/views
+step eco1-reset-x make reset-x BUILD_DIR=$eco RESET_NETLIST=$eco/6_final.v
+step eco1-bench-random-state make bench-random-state BUILD_DIR=$eco BENCH_DESIGN=eco/design.json
+step eco1-wrapper-equivalence make eco1-equiv
+step eco1-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco/6_final.gds
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# ============================================================================
+# compare_views.py  Pins and chains of two releases compared
+# ============================================================================
+"""Compares the hand-off views of an ECO with those of its start release.
+
+The pin orders and the chain description must be equal line for line, and
+the abstract must have the same size and the same pins, each with its
+direction, use, layers and shapes. Obstructions may differ.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PIN_ORDERS = ["sdu_north.pins", "sdu_south.pins", "sdu_west.pins"]
+
+
+class ViewError(Exception):
+    pass
+
+
+def read_text(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise ViewError(f"{path} is missing or empty")
+    return path.read_text()
+
+
+def lef_pins(path):
+    text = read_text(path)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if size is None:
+        raise ViewError(f"{path}: no SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.group(1), match.group(2)
+        lines = [" ".join(line.split()) for line in body.splitlines() if line.strip()]
+        if not any(line.startswith("RECT") or line.startswith("POLYGON") for line in lines):
+            raise ViewError(f"{path}: pin {name} has no shape")
+        pins[name] = lines
+    opened = len(re.findall(r"^\s*PIN\s+\S+\s*$", text, re.M))
+    if opened != len(pins) or not pins:
+        raise ViewError(f"{path}: {opened} PIN statements, {len(pins)} read")
+    return size.groups(), pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--release", required=True, type=Path, help="views of the start release")
+    parser.add_argument("--eco", required=True, type=Path, help="views of the ECO")
+    args = parser.parse_args()
+
+    failures = []
+    rows = []
+    try:
+        for name in PIN_ORDERS + ["sdu.scan_chains"]:
+            before = read_text(args.release / name).splitlines()
+            after = read_text(args.eco / name).splitlines()
+            changed = sum(1 for a, b in zip(before, after) if a != b) + abs(len(before) - len(after))
+            rows.append((name, len(before), len(after), changed))
+            if changed:
+                failures.append(f"{name}: {changed} lines differ")
+
+        size_before, pins_before = lef_pins(args.release / "sdu.lef")
+        size_after, pins_after = lef_pins(args.eco / "sdu.lef")
+        if size_before != size_after:
+            failures.append(f"sdu.lef: size {size_before} against {size_after}")
+        changed = sorted(name for name in set(pins_before) | set(pins_after)
+                         if pins_before.get(name) != pins_after.get(name))
+        rows.append(("sdu.lef pins", len(pins_before), len(pins_after), len(changed)))
+        if changed:
+            failures.append(f"sdu.lef: {len(changed)} pins differ, first {changed[:5]}")
+    except ViewError as error:
+        print(f"VIEW COMPARISON: FAIL {error}")
+        return 1
+
+    print(f"{'view':<20} {'release':>8} {'eco':>8} {'changed':>8}")
+    for name, before, after, changed in rows:
+        print(f"{name:<20} {before:>8} {after:>8} {changed:>8}")
+    if failures:
+        for failure in failures:
+            print(f"  {failure}")
+        print("VIEW COMPARISON: FAIL")
+        return 1
+    print(f"VIEW COMPARISON: PASS pin orders, chains and {len(pins_after)} LEF pins equal")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
