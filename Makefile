@@ -65,6 +65,8 @@ define run_logged
 endef
 
 # ================================================================ synthesis
+# An ECO build takes its reference netlist from mk/eco1.mk
+ifeq ($(ECO_START),)
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 
 $(BUILD_DIR)/1_synth.hash: $(SYNTH_INPUTS) FORCE
@@ -73,6 +75,7 @@ $(BUILD_DIR)/1_synth.hash: $(SYNTH_INPUTS) FORCE
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 	$(call run_logged,$(SYNTH_CMD),$(BUILD_DIR)/1_synth.log)
+endif
 
 # ================================================================ floorplan
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SETUP) $(SDC_FILES) \

@@ -54,7 +54,7 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.hash
 # Release 1.0's routed database is edited in place by the ECO stage, then
 # finished and given its views as release 1.1
 ECO1_START := build/sdu/6_final.odb
-ECO1_MAKE   = $(MAKE) BUILD_DIR=$(ECO1_DIR) ECO_START=$(ECO1_START) ECO_SCRIPT=eco1.tcl RTL_FILES="$(ECO1_RTL)"
+ECO1_MAKE   = $(MAKE) BUILD_DIR=$(ECO1_DIR) ECO_START=$(ECO1_START) ECO_SCRIPT=eco1.tcl
 
 .PHONY: eco1 eco1-reference
 

@@ -57,6 +57,14 @@ step eco1-sources make eco1-src
 step eco1-function signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-function --only design,bench,coverage,mutants
 step eco1-equivalence make eco1-equiv
 
+# The ECO on release 1.0's routed database, its frozen figures, its
+# equivalence with the reference netlist and its capture test
+step eco1-layout make eco1
+step eco1-frozen signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-layout --only frozen,equiv,goals
+eco="SCAN_DEF=build/sdu_eco1/6_final.def SCAN_NETLIST=build/sdu_eco1/6_final.v SCAN_CHAINS=build/sdu_eco1/sdu.scan_chains SCAN_DIR=build/sdu_eco1/scan"
+step eco1-scan-capture make scan-capture $eco CAPTURE_DIR=build/sdu_eco1/capture CAPTURE_BYPASS=1
+step eco1-views python3 scripts/compare_views.py --release build/sdu/views --eco build/sdu_eco1/views
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
