@@ -692,10 +692,11 @@ Scan mode (SCAN_CTRL bit 0) and ``scan_en`` act on the block as listed below.
                         the log inactive, including their synchronizers, so ``rst_n``
                         and ``preset_n`` have no effect. The TAP reset is not affected.
    Macros               Scan mode holds the memory enables of every A, B and BIST
-                        port low. The macros keep their contents, and their read data
-                        is not controlled by the chains, so patterns treat it as
-                        unknown. An MBIST run during scan mode fails, since its
-                        accesses are blocked.
+                        port low. The macros keep their contents. In release 1.0
+                        their read data is not controlled by the chains, so patterns
+                        treat it as unknown. From release 1.1 every read port returns
+                        the bypass value of section 9.1. An MBIST run during scan
+                        mode fails, since its accesses are blocked.
    Clock gates          ``scan_en`` high opens every clock gate. With ``scan_en`` low
                         each gate follows its functional enable. This holds whatever
                         scan mode is.
@@ -706,6 +707,71 @@ Scan mode (SCAN_CTRL bit 0) and ``scan_en`` act on the block as listed below.
 ``scan_en`` must therefore be low whenever scan mode is 0. The sequences for
 entering and leaving scan mode and for shift and capture are given in section
 10.2.
+
+9.1 Read bypass (release 1.1)
+-----------------------------
+
+From release 1.1 each macro wrapper replaces the read data of every read port
+with a bypass value while scan mode is 1. A port's bypass value is formed only
+from that port's own inputs, ahead of the scan-mode gating of its memory
+enable, and on that port's clock, so the bypass adds no clock-domain crossing.
+The macro's own read data is ignored in scan mode. With scan mode 0 the
+wrapper behaves exactly as in release 1.0.
+
+Each port has a 13-bit fold vector F, and bit i of its read data takes
+F[i mod 13]. The fold vectors are listed below, bit 0 first.
+
+.. table:: Fold vectors of the read ports
+
+   ========================  ======================================================
+   Port                      F[0] to F[12]
+   ========================  ======================================================
+   Store, 512 x 64           ``addr[0]`` to ``addr[8]``, ``men``, ``wen``, ``ren``,
+                             ``bist_en``
+   Log port A, 512 x 32      ``a_addr[0]`` to ``a_addr[8]``, ``a_men``, ``a_wen``,
+                             ``a_ren``, ``a_bist_en``
+   Log port B, 512 x 32      ``b_addr[0]`` to ``b_addr[8]``, ``b_men``, ``b_wen``,
+                             ``b_ren``, ``b_bist_en``
+   ========================  ======================================================
+
+The read data in scan mode is then as follows.
+
+.. table:: Read data in scan mode
+
+   ==================  ===================================================  ========
+   Port                Bit i of the read data                               Clock
+   ==================  ===================================================  ========
+   Store               ``din[i] XOR F[i mod 13]``, i = 0 to 63              clk
+   Log port A          ``a_din[i] XOR F[i mod 13]``, i = 0 to 31            clk
+   Log port B          ``F[i mod 13]``, i = 0 to 31                         pclk
+   ==================  ===================================================  ========
+
+Port B only reads, and its write data is the constant 0, so it returns its
+address and enables alone. In the design ``a_ren`` and ``b_wen`` of the log
+macros are constant 0, so bits 11 and 24 of log port A return ``a_din`` itself
+and bits 10 and 23 of log port B are 0. The BIST inputs other than the BIST
+enable, and the BIST memory enables, are not folded.
+
+Functional operation may continue in scan mode with ``scan_en`` low, and the
+unit's ports then see the bypass values as follows. The store is read after
+each taken strobe, and its read register captures one cycle after the
+access, when the port is idle. An idle store port has its enables low, its
+address at the next word to be written and its write data at the last
+complete word loaded, so the compare takes that word folded with that
+address as the expected and mask data. An APB read of LOG_HEADER or
+LOG_VECTOR0 to LOG_VECTOR3 takes port B's data when its enables are low and
+its address is the read pointer, and so returns that pointer folded into the
+fold vector. Log entries are written in address order from 0 after a log
+reset. Records made in scan mode leave the macros' contents unchanged.
+
+The read data is combinational in the port's inputs, which are driven by
+scanned flip-flops on the port's clock. A capture cycle therefore loads each
+read register with the bypass value of the loaded state, and ATPG sees no
+unknown from the macros. A read register captures only while its clock gate
+is open, that is when its functional enable is 1 in the loaded state or
+``scan_en`` is high. In scan mode the wrapper's bypass multiplexer is timed in
+shift and tap. In func and mbist scan mode is 0 by case analysis, and only
+the macro's read path is timed.
 
 10 Test access sequences
 ========================
