@@ -63,3 +63,32 @@ exercises the failing case. Runs are those of the top-level testbench
                    would take the mask beat as the expected beat of word 0     status_log_full high until software re-arms it and
                    while the controller resumes from its old shift.            restarts the DMA and the controller at a pattern boundary.
    ====  ========  ==========================================================  ==========================================================  =========================
+
+2 Findings on ECO 1
+===================
+
+The plan of ECO 1, the scan-mode read bypass of release 1.1, was reviewed
+in the same way before it was built. Its findings and their fixes are
+listed below, with the check that covers each.
+
+.. table:: Review findings on ECO 1
+
+   ====  ========  ==========================================================  ==========================================================  =========================
+   No.   Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  =========================
+   E1    high      The tap mode leaves scan mode free. A log port B bypass     Each port's bypass uses only that port's own inputs, on     crossings check of
+                   fed from port A's write data (clk) would reach the APB      its own clock. The bypass paths are timed in tap as well    sdu_eco1 in every mode;
+                   read registers on pclk as an unsynchronized crossing.       as in shift.                                                bypass slack in shift and
+                                                                                                                                           tap (run 09)
+   E2    medium    The frozen bench's log run checks that a disabled macro     The bench patch moves the model and that check to the 1.1   run log of the patched
+                   returns its old word in scan mode, so the patched RTL       rule inside the existing runs.                              bench; fails on the
+                   fails it.                                                                                                               release 1.0 RTL
+   E3    medium    Without a synthesis of the patched RTL, the reference       make builds the reference netlist from the synthesized      equiv and gatesim of
+                   netlist would be release 1.0's, and equivalence and gate    patched wrappers in place of their macros in release        sdu_eco1
+                   simulation fail on it.                                      1.0's synthesis (``make eco1-reference``).
+   E4    medium    One random capture pattern opens the read-register clock    The capture test runs 64 patterns and requires, for each    ``make scan-capture``
+                   gates of at most 11 of the 13 macros, so "every macro       of the 18 read ports, a flop that captures through its      with ``CAPTURE_BYPASS=1``
+                   covered" fails.                                             bypass with its clock gate open.
+   E5    low       ``make signoff`` ran sdu with ``--record``, which compares  ``make signoff`` runs sdu against its record, and           record check of both
+                   nothing.                                                    sdu_eco1 is recorded once by ``make signoff-record``.       configurations
+   ====  ========  ==========================================================  ==========================================================  =========================

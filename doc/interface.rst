@@ -451,7 +451,8 @@ A rising edge of START starts a run. The clk controller runs March C-
 (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on the A port of
 every selected macro in parallel, at clk. When it ends, the pclk controller
 runs the same test on the B ports of the selected log macros at pclk. A
-selected macro fails if any read differs from the expected word.
+selected macro fails if any read differs from the expected word. A macro
+that the select leaves out is not accessed and keeps its contents.
 
 The data backgrounds are all zeros and all ones. Every macro's BIST enable
 follows MBIST mode whatever the macro select. The B pass starts when the A

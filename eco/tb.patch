@@ -254,7 +254,23 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
    // MBIST pass lengths: A done at this clk edge after START, B done at this
    // pclk edge after A done, and B done after an empty B selection
    localparam int  MBIST_A_EDGES    = 5130;
-@@ -162,7 +172,7 @@
+@@ -30,6 +40,15 @@
+   // A timed MBIST_STATUS sample lies this far before or after a done edge
+   localparam real SAMPLE_OFFSET    = 1.0;
+ 
++  // March operation n of an A pass reaches its macros between clk edges n
++  // and n + MBIST_OP_SLACK after START: the start takes 4 or 5 edges and the
++  // reads and their compare at most 6 more
++  localparam int  MBIST_OP_SLACK   = 12;
++  localparam int  MARCH_WORDS      = 512;
++
++  // First operation of the fifth March element (down r1 w0)
++  localparam int  MARCH_FIFTH      = 7 * MARCH_WORDS;
++
+   localparam bit [3:0] IR_IDCODE       = 4'b0001;
+   localparam bit [3:0] IR_SCAN_CTRL    = 4'b0010;
+   localparam bit [3:0] IR_MBIST_CTRL   = 4'b0011;
+@@ -162,7 +181,7 @@
    longint unsigned seed_key = 0;
  
    // ---------------------------------------------------------------- stimulus plan
@@ -263,7 +279,7 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
    plan_t plan [int];
    int    sparse_permille = 0;
    int    burst_pattern = 0;
-@@ -170,6 +180,12 @@
+@@ -170,6 +189,12 @@
    int    burst_last = 0;
    int    cfg_pattern_length = 0;
  
@@ -276,7 +292,7 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
    // ---------------------------------------------------------------- DMA
    bit         dma_run = 0;
    int         dma_pattern = 0;
-@@ -328,16 +344,19 @@
+@@ -328,16 +353,19 @@
      return (word >= 5 && word < 20) || word == 41;
    endfunction
  
@@ -299,7 +315,7 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
      mask = hash128(pattern, word, 2) & hash128(pattern, word, 3) & hash128(pattern, word, 4);
      if (plan_of(pattern) == PLAN_LOCATOR) begin
        mask[STUCK_CHAIN]  = 1;
-@@ -346,8 +365,9 @@
+@@ -346,8 +374,9 @@
      return mask;
    endfunction
  
@@ -310,7 +326,7 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
      bit [127:0] pick;
      bit [127:0] flips;
      if (all_fail_word(pattern, word)) return ~value;
-@@ -886,22 +906,39 @@
+@@ -886,22 +915,39 @@
      bit [31:0]  data;
      bit         error;
      bit [11:0]  lanes [4] = '{ADDR_LOG_VECTOR0, ADDR_LOG_VECTOR1, ADDR_LOG_VECTOR2, ADDR_LOG_VECTOR3};
@@ -353,7 +369,152 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
            fail($sformatf("log record %0d vector word %0d 0x%08h (error %b), expected 0x%08h (header 0x%08h)",
                           records_checked, lane, data, error, entry.data[32 * lane +: 32], entry.data[159:128]));
        end
-@@ -1793,7 +1830,7 @@
+@@ -1455,6 +1501,56 @@
+     $display("pass ends checked %s clk edge %0d and pclk edge %0d", after ? "after" : "before", sample_a ? MBIST_A_EDGES : 0, b_edges);
+   endtask
+ 
++  // Scan mode on and off through SCAN_CTRL, each update as soon after its
++  // time as the TAP allows. Returns the clk edges of the two updates.
++  task automatic scan_mode_window(input realtime on_at, input realtime off_at, output longint on_cycle, output longint off_cycle,
++                                  output realtime on_time, output realtime off_time);
++    bit [63:0] out_bits;
++    tap_ir_check(IR_SCAN_CTRL);
++
++    // A one-bit DR scan updates about six tck cycles after it starts
++    if ($realtime < on_at - 6 * TCK_PERIOD) #(on_at - 6 * TCK_PERIOD - $realtime);
++    tap_dr(1, 1, out_bits, HOOK_MARK);
++    if (out_bits[0] !== 1'b0) fail("SCAN_CTRL captured 1 ahead of a scan mode window");
++    on_cycle = update_cycle;
++    on_time  = update_time;
++    if ($realtime < off_at - 6 * TCK_PERIOD) #(off_at - 6 * TCK_PERIOD - $realtime);
++    tap_dr(1, 0, out_bits, HOOK_MARK);
++    if (out_bits[0] !== 1'b1) fail("SCAN_CTRL captured 0 in a scan mode window");
++    off_cycle = update_cycle;
++    off_time  = update_time;
++  endtask
++
++  // MBIST_CTRL writes that start a run on the selected macros, with MBIST
++  // mode already on
++  task automatic mbist_run_start(input bit [12:0] select, output realtime start_time, output longint start_cycle);
++    bit [63:0] out_bits;
++    tap_ir_check(IR_MBIST_CTRL);
++    tap_dr(15, {49'd0, select, 1'b0, 1'b1}, out_bits);
++    tap_dr(15, {49'd0, select, 1'b1, 1'b1}, out_bits, HOOK_MARK);
++    start_time  = update_time;
++    start_cycle = update_cycle;
++  endtask
++
++  // Scan mode from 75 to 85% of the A pass, inside its fifth element, so
++  // that the last element (up r0) reads the ones of the lost writes
++  task automatic scan_mode_fifth(input realtime start_time, input realtime a_length, output longint on_cycle, output longint off_cycle);
++    realtime on_time;
++    realtime off_time;
++    scan_mode_window(start_time + 0.75 * a_length, start_time + 0.85 * a_length, on_cycle, off_cycle, on_time, off_time);
++    $display("scan mode from %0.3f to %0.3f of the A pass", (on_time - start_time) / a_length, (off_time - start_time) / a_length);
++    if (on_time - start_time < 0.72 * a_length || off_time - start_time > 0.88 * a_length)
++      fail("the scan mode window is not inside the fifth March element");
++  endtask
++
++  task automatic mbist_status_expect(input bit [15:0] value, input string run);
++    bit [63:0] out_bits;
++    tap_ir_check(IR_MBIST_STATUS);
++    tap_dr(16, 0, out_bits);
++    if (out_bits[15:0] !== value)
++      fail($sformatf("MBIST_STATUS 0x%04h after %s, expected 0x%04h", out_bits[15:0], run, value));
++  endtask
++
+   task automatic run_mbist();
+     bit [63:0] out_bits;
+     bit [31:0] data;
+@@ -1466,8 +1562,14 @@
+     realtime   done_time;
+     realtime   start_time;
+     longint    start_cycle;
++    longint    scan_on_cycle;
++    longint    scan_off_cycle;
+     realtime   scan_on_time;
+     realtime   scan_off_time;
++    int        lost_first;
++    int        lost_last;
++    int        overlap_first;
++    int        overlap_last;
+     int        mbist_cycles;
+ 
+     power_on_reset();
+@@ -1547,27 +1649,9 @@
+     // done bits are sampled just after their edges, those of the first run
+     // just before.
+     a_length = (a_end_time + a_seen_time) / 2.0 - mbist_start_time;
+-    tap_ir_check(IR_MBIST_CTRL);
+-    tap_dr(15, {49'd0, 13'h1FFF, 1'b0, 1'b1}, out_bits);
+-    tap_dr(15, {49'd0, 13'h1FFF, 1'b1, 1'b1}, out_bits, HOOK_MARK);
+-    start_time  = update_time;
+-    start_cycle = update_cycle;
++    mbist_run_start(13'h1FFF, start_time, start_cycle);
+     reg_expect_value(ADDR_STATUS, 32'h0000_0000, 32'h0000_0300);
+-    tap_ir_check(IR_SCAN_CTRL);
+-
+-    // A one-bit DR scan updates about six tck cycles after it starts
+-    scan_on_time = start_time + 0.75 * a_length - 6 * TCK_PERIOD;
+-    if ($realtime < scan_on_time) #(scan_on_time - $realtime);
+-    tap_dr(1, 1, out_bits, HOOK_MARK);
+-    scan_on_time = update_time;
+-    scan_off_time = start_time + 0.85 * a_length - 6 * TCK_PERIOD;
+-    if ($realtime < scan_off_time) #(scan_off_time - $realtime);
+-    tap_dr(1, 0, out_bits, HOOK_MARK);
+-    scan_off_time = update_time;
+-    $display("scan mode from %0.3f to %0.3f of the A pass", (scan_on_time - start_time) / a_length,
+-             (scan_off_time - start_time) / a_length);
+-    if (scan_on_time - start_time < 0.72 * a_length || scan_off_time - start_time > 0.88 * a_length)
+-      fail("the scan mode window is not inside the fifth March element");
++    scan_mode_fifth(start_time, a_length, scan_on_cycle, scan_off_cycle);
+     check_pass_ends(start_cycle, 1, MBIST_B_EDGES);
+     for (int i = 0; i < 2000; i++) begin
+       reg_read(ADDR_STATUS, data, error);
+@@ -1579,6 +1663,42 @@
+     if (out_bits[0] !== 1'b1 || out_bits[15:3] !== 13'h1FFF)
+       fail($sformatf("MBIST_STATUS 0x%04h after writes lost in scan mode, expected A done and every macro failing", out_bits[15:0]));
+ 
++    // A fourth run on the store macros alone, with the same window. The log
++    // macros, left all zero by the third run's B pass, are not selected, so
++    // they keep their words and their flags read 0.
++    mbist_run_start(13'h00FF, start_time, start_cycle);
++    scan_mode_fifth(start_time, a_length, scan_on_cycle, scan_off_cycle);
++    check_pass_ends(start_cycle, 1, MBIST_B_EMPTY, 0);
++    mbist_status_expect({13'h00FF, 3'b011}, "a run on the store macros with writes lost in scan mode");
++
++    // Addresses whose w0 in the fifth element was surely lost
++    lost_first = MARCH_WORDS - 1 - (int'(scan_off_cycle - start_cycle) - MBIST_OP_SLACK - 1 - MARCH_FIFTH - 1) / 2;
++    lost_last  = MARCH_WORDS - 1 - (int'(scan_on_cycle - start_cycle) - MARCH_FIFTH + 1) / 2;
++
++    // A fifth run on every macro with scan mode on only in the first element
++    // (up w0). No read falls in the window, so it sets no flag, and the words
++    // whose writes are lost keep their contents. The second element (up r0
++    // w1) reads them: zero on the log macros, but one on the store macros
++    // where the fourth run lost its writes too.
++    mbist_run_start(13'h1FFF, start_time, start_cycle);
++    scan_mode_window(start_time + 140 * period_ns, start_time + 380 * period_ns, scan_on_cycle, scan_off_cycle,
++                     scan_on_time, scan_off_time);
++    if (scan_off_cycle - start_cycle > MARCH_WORDS - MBIST_OP_SLACK)
++      fail($sformatf("scan mode ended %0d clk edges after START, past the first March element", scan_off_cycle - start_cycle));
++    overlap_first = int'(scan_on_cycle - start_cycle) + 1;
++    overlap_last  = int'(scan_off_cycle - start_cycle) - MBIST_OP_SLACK - 1;
++    if (lost_first > overlap_first) overlap_first = lost_first;
++    if (lost_last < overlap_last) overlap_last = lost_last;
++    $display("scan mode from clk edge %0d to %0d of the A pass, writes lost twice at addresses %0d to %0d",
++             scan_on_cycle - start_cycle, scan_off_cycle - start_cycle, overlap_first, overlap_last);
++    if (overlap_last - overlap_first < 15) fail("the fourth and fifth runs lost their writes at fewer than 16 common addresses");
++    for (int i = 0; i < 2000; i++) begin
++      reg_read(ADDR_STATUS, data, error);
++      if (data[8] && data[9]) break;
++    end
++    if (!(data[8] && data[9]) || !data[10]) fail($sformatf("MBIST run with writes lost in its first element ended with STATUS 0x%08h", data));
++    mbist_status_expect({13'h00FF, 3'b011}, "a run whose first element lost its writes in scan mode");
++
+     // Exit, with the DMA and the controller still waiting
+     tap_ir_check(IR_MBIST_CTRL);
+     tap_dr(15, {49'd0, 13'h1FFF, 1'b0, 1'b0}, out_bits, HOOK_MBIST_EXIT);
+@@ -1793,7 +1913,7 @@
    endtask
  
    // ==========================================================================
@@ -362,7 +523,7 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
    // ==========================================================================
  
    task automatic set_scan_mode(input bit value);
-@@ -1805,45 +1842,122 @@
+@@ -1805,45 +1925,122 @@
      model.scan_mode = value;
    endtask
  
@@ -510,7 +671,7 @@ diff -ru a/tb/sdu_tb.sv b/tb/sdu_tb.sv
      reg_write(ADDR_CTRL, 0);
    endtask
  
-@@ -2764,6 +2878,8 @@
+@@ -2764,6 +2961,8 @@
      reseed();
      model = new(LOCATOR_CHANNELS);
      plan.delete();
