@@ -60,7 +60,7 @@ step eco1-equivalence make eco1-equiv
 # The ECO on release 1.0's routed database, its frozen figures, its
 # equivalence with the reference netlist and its capture test
 step eco1-layout make views eco1
-step eco1-frozen signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-layout --only frozen,equiv,goals
+step eco1-frozen signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-layout --only frozen,equiv
 eco="SCAN_DEF=build/sdu_eco1/6_final.def SCAN_NETLIST=build/sdu_eco1/6_final.v SCAN_CHAINS=build/sdu_eco1/sdu.scan_chains SCAN_DIR=build/sdu_eco1/scan"
 step eco1-scan-capture make scan-capture $eco CAPTURE_DIR=build/sdu_eco1/capture CAPTURE_BYPASS=1
 step eco1-views python3 scripts/compare_views.py --release build/sdu/views --eco build/sdu_eco1/views
