@@ -62,3 +62,11 @@ eco1-reference: $(ECO1_DIR)/1_synth.v
 
 eco1: eco1-src $(ECO1_DIR)/1_synth.v finish
 	$(ECO1_MAKE) eco finish views
+
+# ---------------------------------------------------------------- picture
+# Where the ECO's cells went, for the run record and the README
+doc/images/sdu_eco1_cells.png: build/sdu/6_final.def $(ECO1_DIR)/6_final.def scripts/eco_cells_picture.py
+	python3 scripts/eco_cells_picture.py --start build/sdu/6_final.def --eco $(ECO1_DIR)/6_final.def \
+	    --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	    --output $(ECO1_DIR)/eco1_cells.svg
+	convert $(ECO1_DIR)/eco1_cells.svg -resize 1000x -colors 64 $@
