@@ -66,7 +66,7 @@ endef
 
 # ================================================================ synthesis
 # An ECO build takes its reference netlist from mk/eco1.mk
-ifeq ($(ECO_START),)
+ifeq ($(ECO_START)$(filter $(ECO1_DIR),$(BUILD_DIR)),)
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 
 $(BUILD_DIR)/1_synth.hash: $(SYNTH_INPUTS) FORCE

@@ -20,3 +20,24 @@ sdu,setup_slack_ns,1.43962
 sdu,synth_cells,22682
 sdu,timed_endpoints,77762
 sdu,wire_length_um,2.9674e+06
+sdu_eco1,bench_burst_end_ns,14705.3
+sdu_eco1,bench_burst_start_ns,12005.1
+sdu_eco1,bench_clocks_per_shift,2
+sdu_eco1,bench_mbist_a_end_ns,54123.1
+sdu_eco1,bench_mbist_a_start_ns,11691
+sdu_eco1,bench_mbist_cycles,17458
+sdu_eco1,bench_record_latency_cycles,7
+sdu_eco1,bench_records_per_shift,1
+sdu_eco1,cell_area_um2,652075
+sdu_eco1,core_area_um2,4.44915e+06
+sdu_eco1,die_area_um2,4.5345e+06
+sdu_eco1,excepted_endpoints,14210
+sdu_eco1,exceptions,27
+sdu_eco1,hold_slack_ns,0.091022
+sdu_eco1,max_delays_ns,80.333
+sdu_eco1,period_ns,8.333
+sdu_eco1,power_mw,70.4794
+sdu_eco1,setup_slack_ns,1.29194
+sdu_eco1,synth_cells,25332
+sdu_eco1,timed_endpoints,77762
+sdu_eco1,wire_length_um,3.16614e+06
