@@ -13,9 +13,11 @@ Sperrylite-SDU is delivered as one hardened block, ``sdu``: a 4:1 strip of
 4,238.88 um by 1,069.74 um to be placed between the CPU cluster (north) and
 the flash array (south). ``make views`` builds every view from the final
 routed database into ``build/sdu/views``. Nothing generated is committed.
-The figures in these notes come from the sign-off run of release 1.0
-(``runs/08_release.rst``), which built the views listed below. CORNER and
-MODE stand for each corner and mode named beside them.
+The current release is 1.1, which adds the scan-mode read bypass (ECO 1) to
+release 1.0's routed layout. ``make eco1`` builds its views into
+``build/sdu_eco1/views``. The figures in these notes come from the sign-off
+run of release 1.1 (``runs/09_eco1.rst``), which built the views listed
+below. CORNER and MODE stand for each corner and mode named beside them.
 
 .. table:: Hand-off views
 
@@ -44,6 +46,19 @@ along the edge in microns from the die origin. Signal pins are on Metal2 on
 the long edges and on Metal3 on the west edge. The timing models are checked
 against the flat timing of the block by ``make model-check`` (section 3).
 
+Against release 1.0, the ports, the outline, the abstract's pins, the pin
+orders, the chain description and the port budgets are unchanged, so a chip
+floorplan for 1.0 holds for 1.1. Scan patterns must be generated anew from
+the 1.1 netlist, whose macros return known values in scan mode. The GDS, the netlist,
+the parasitics and the timing models changed: 2,035 cells were added in
+free sites, and the macros' read paths inside the block are about 0.2 ns
+longer. The constraints of each mode keep their budgets but name another
+register as the budgets' reference pin, taken from the new clock arrivals.
+The new timing models are checked against the flat timing of the new
+layout by ``make model-check``, as for 1.0. ``scripts/compare_views.py``
+compares the pin orders, the chain description and the LEF pins of the two
+releases, and the run record shows its result.
+
 2 Clocks
 ========
 
@@ -54,23 +69,23 @@ those arrivals. The chip's trees must be balanced to the block's ports with
 these delays, because the port budgets of section 3 count from the mean
 arrival at the block's port registers.
 
-.. table:: Clock insertion delay and skew (run 08)
+.. table:: Clock insertion delay and skew (run 09)
 
    =====  ==================  =========  ==================  =========
    Clock  Insertion, slow     Skew slow  Insertion, fast     Skew fast
    =====  ==================  =========  ==================  =========
-   clk    1.906 ns            0.249 ns   0.771 ns            0.095 ns
-   pclk   1.960 ns            0.053 ns   0.808 ns            0.024 ns
-   tck    0.807 ns            0.016 ns   0.343 ns            0.011 ns
+   clk    1.911 ns            0.248 ns   0.772 ns            0.096 ns
+   pclk   1.962 ns            0.053 ns   0.809 ns            0.024 ns
+   tck    0.814 ns            0.017 ns   0.346 ns            0.011 ns
    =====  ==================  =========  ==================  =========
 
 The SRAMs are clocked ahead of the registers (0.74 ns for clk at slow) to
 serve their read paths; this is inside the block. The figures come from the
-flow's corner reports of the run (``build/sdu/6_final_CORNER.figures``).
+flow's corner reports of the run (``build/sdu_eco1/6_final_CORNER.figures``).
 
 In scan test clk and pclk come from one tester edge at 25 MHz. The pclk
 tree carries 9 delay buffers at its root, so that its mean arrival equals
-clk's at slow (1.921 against 1.967 ns).
+clk's at slow (1.938 against 1.964 ns in the sign-off figures of run 09).
 
 3 Port budgets
 ==============
@@ -117,22 +132,22 @@ block draws nothing on TopMetal2. A TopMetal2 line wider than 5 um must keep
 5 um from its neighbour where they run side by side for over 50 um (the
 kit's rule TM2.bR), which applies to the chip's straps over the block too.
 
-.. table:: Supply taps and their VDD currents (run 08)
+.. table:: Supply taps and their VDD currents (run 09)
 
    ====  ==========  ==========  =====================  =====================
    Tap   VDD at x    VSS at x    Current, burst load    Current, MBIST load
    ====  ==========  ==========  =====================  =====================
-   1     454.1 um    431.3 um    10.44 mA               18.87 mA
-   2     1,274.9 um  1,297.7 um  13.10 mA               20.05 mA
-   3     2,141.3 um  2,118.5 um  11.45 mA               10.30 mA
-   4     2,962.1 um  2,984.9 um  12.58 mA               19.44 mA
-   5     3,828.5 um  3,805.7 um  10.44 mA               18.80 mA
+   1     454.1 um    431.3 um    10.60 mA               18.88 mA
+   2     1,274.9 um  1,297.7 um  13.27 mA               20.06 mA
+   3     2,141.3 um  2,118.5 um  11.50 mA               10.30 mA
+   4     2,962.1 um  2,984.9 um  12.76 mA               19.45 mA
+   5     3,828.5 um  3,805.7 um  10.60 mA               18.82 mA
    ====  ==========  ==========  =====================  =====================
 
 Each tap runs the full height of the core (y from 10.7 to 1,062.8 um). The
 currents come from the sign-off IR run of each load, summed over the vias
 below each tap strap by ``scripts/tap_currents.py``. VSS carries the same
-within 0.7 mA a tap. The all-fail burst draws 69.6 mW (58.0 mA) and the
+within 0.7 mA a tap. The all-fail burst draws 70.5 mW (58.7 mA) and the
 parallel MBIST A pass 105.0 mW (87.5 mA), the heavier load. The centre tap
 carries less in MBIST, since the centre column holds one macro of thirteen.
 
@@ -183,10 +198,11 @@ These items were not checked or stay open; the README keeps the full list.
   times the resets from the netlist.
 - The typical timing model and the mbist and tap modes are not compared
   with flat timing by the model check.
-- The capture test compares every scan flop whose captured value is known in
-  zero-delay simulation. About 550 flops that capture SRAM read data are
-  unknown there, because scan mode holds the macros disabled, and are listed
-  rather than compared. Capture timing rests on the shift mode of sign-off.
+- The capture test compares every scan flop in zero-delay simulation. In
+  release 1.1 no flop captures an unknown, since every read port returns its
+  bypass value in scan mode. The BIST inputs other than the BIST enable are
+  not folded into the bypass, so ATPG does not observe their driving logic
+  through the macros. Capture timing rests on the shift mode of sign-off.
 - Sign-off's crossing search holds ``scan_en`` at 0, so paths along the
   chains are not searched as crossings (shift and capture timing covers
   them), and the static test controls (scan mode, macro select) are taken on
