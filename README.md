@@ -15,102 +15,139 @@ store macros in two rows with the compare channel between them, the five log
 macros below, the central logic in the middle column, the chain inputs on the
 north edge and the load, status and APB ports on the south edge.
 
+![Cells added by ECO 1](doc/images/sdu_eco1_cells.png)
+
+Release 1.1 adds the scan-mode read bypass in free sites of that layout: a
+row of multiplexers and exclusive-ORs along the read pins of each macro,
+select buffers, and repair buffers on the write-data and address nets.
+
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit 5cd3e24
-(sign-off run 08, `runs/08_release.rst`) unless the row names another
-source. Slack is the worst over all four modes (func, shift, mbist, tap).
+Figures are those of release 1.1, from `make signoff-record` on a clean
+checkout of commit 3f22a24 (sign-off run 09, `runs/09_eco1.rst`), unless
+the row names another source. Release 1.0's figures are in
+`runs/08_release.rst`. Slack is the worst over all four modes (func, shift,
+mbist, tap).
 
 | Target (Statement of Work) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns | setup slack +1.440 ns | run 08 |
-| Hold at the fast corner | 0 ns | hold slack +0.069 ns | run 08 |
-| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | run 08 |
-| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 ns) | as SDC | sdc and constrained pass | run 08 |
-| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 | die 4,238.88 x 1,069.74 um (4,534,540 um2), 53.94% | run 08, floorplan check |
-| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes | run 08 |
-| Nothing on TopMetal2 | 0 shapes | 0 shapes | TopMetal2 check, run 08 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns | setup slack +1.292 ns | run 09 |
+| Hold at the fast corner | 0 ns | hold slack +0.091 ns | run 09 |
+| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | run 09 |
+| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 ns) | as SDC | sdc and constrained pass | run 09 |
+| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | run 09, floorplan check |
+| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.1 pins equal to 1.0 | run 09 |
+| Nothing on TopMetal2 | 0 shapes | 0 shapes | TopMetal2 check, run 09 |
 | Five supply taps per rail on TopMetal1 | 5 | 5 per rail | floorplan check |
-| Static IR drop, all-fail burst | 1.6% | 0.167% (2.00 mV at 69.6 mW) | run 08 |
-| Static IR drop, parallel MBIST A pass | 1.6% | 0.158% (1.90 mV at 105.0 mW) | run 08 |
-| Size | about 30,000 cells | 22,682 synthesized, 31,359 after tree and repair | run 08 |
-| Sustained rate | 2.0 clocks per shift | 2.000 | bench workload, run 08 |
-| Fail records in an all-fail burst | 1.0 per shift | 1.000 | bench workload, run 08 |
-| Latency, chain pin to FIFO | 7 cycles | 7 | bench workload, run 08 |
-| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | bench mbist, run 08 |
-| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches | scan chain check, run 08 |
-| Scan shift and capture on the final netlist | pass | all 16 chains; 5,320 flops captured, 0 mismatches | run 08 |
-| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | run 08, CI |
-| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | run 08 |
+| Static IR drop, all-fail burst | 1.6% | 0.167% (2.01 mV at 70.5 mW) | run 09 |
+| Static IR drop, parallel MBIST A pass | 1.6% | 0.158% (1.90 mV at 105.0 mW) | run 09 |
+| Size | about 30,000 cells | 25,332 in the reference netlist, 33,394 placed | run 09 |
+| Sustained rate | 2.0 clocks per shift | 2.000 | bench workload, run 09 |
+| Fail records in an all-fail burst | 1.0 per shift | 1.000 | bench workload, run 09 |
+| Latency, chain pin to FIFO | 7 cycles | 7 | bench workload, run 09 |
+| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | bench mbist, run 09 |
+| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0 | scan chain check, run 09 |
+| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | run 09 |
+| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | run 09, CI |
+| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | run 09 |
+
+## Release 1.1
+
+Release 1.1 is commit 3a92e36. It is ECO 1 on release 1.0's routed
+database: in scan mode every read port of the 13 SRAM macros returns a
+bypass value formed from that port's own inputs (interface specification,
+section 9.1), so the chains capture no unknown from the macros. Its function is
+otherwise unchanged. The RTL and bench of release 1.0 stay frozen, and the change
+is a pair of patches in `eco/` that make applies to a copy of the tree.
+2,035 cells were added (832 multiplexers, 672 exclusive-ORs, 117 select
+buffers and 414 repair buffers), none was removed, moved or resized, and
+the ports, pin orders, LEF pins, chains and clock tree are those of 1.0
+(`doc/images/sdu_eco1_cells.png`).
+
+It rests on the sign-off run 09 of `make signoff-record` from a clean
+checkout of commit 3f22a24, which gave
+
+    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and on `make release` and `make signoff` from clean checkouts of commit
+3a92e36. The release run gave
+
+    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+and the sign-off run, which compares both with their records, gave the same
+verdicts. In both runs the MBIST load passed power and IR on both layouts
+and all 17 own checks passed.
+
+Nothing is pending: `signoff/pending` and `tb/pending` do not exist. The
+views of 1.1 come from `make eco1` (build/sdu_eco1/views), and
+`doc/integration.rst` says what changed for chip integration.
 
 ## Release 1.0
 
-Release 1.0 is commit dc121cf. It rests on the sign-off run 08 of
-`make signoff` from a clean checkout of commit 5cd3e24, whose figures are
-recorded in `runs/signoff.csv`, and on the release run of `make release`
-from a clean checkout of commit dc121cf (`runs/08_release.rst`).
-The release verdict was:
-
-    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-Nothing is pending: `signoff/pending` and `tb/pending` do not exist. The
-hand-off views are built by `make views`, and `doc/integration.rst` is the
-hand-off note: views, clock insertion delays, port budgets, supply taps and
-their currents, test procedures, and what was not checked.
+Release 1.0 is commit dc121cf, signed off by run 08 (`runs/08_release.rst`).
+`make` still rebuilds its routed database, which is the start of ECO 1, and
+`make signoff` compares it with its record in `runs/signoff.csv`.
 
 ## Status
 
-RTL is frozen at commit f461f71; no RTL change was needed since. The outline
-was fixed at the freeze: a core of 4,218.72 um by 1,054.62 um in a die of
-4,238.88 um by 1,069.74 um, which the floorplan now states as fixed
-dimensions and the sign-off goal bounds.
+The RTL and the bench are frozen at release 1.0 and locked. The outline was
+fixed at the freeze: a core of 4,218.72 um by 1,054.62 um in a die of
+4,238.88 um by 1,069.74 um, which the floorplan states as fixed dimensions
+and the sign-off goal bounds.
 
 Closed:
 
 - Specification, interface and review table (`doc/`). The interface
   specification gives the full register map, the TAP and MBIST registers,
-  the run length of each MBIST pass and the test sequences. Every review
-  finding, R1 to R8 and C1 to C6, is covered by a named bench run or check.
+  the run length of each MBIST pass, the test sequences and the read bypass
+  of release 1.1. Every review finding, R1 to R8, C1 to C6 and E1 to E5 of
+  ECO 1, is covered by a named bench run or check.
 - RTL of every unit at full size, a reference model and a twelve-run
   self-checking testbench, also run from a random register state.
 - Scan enable is timed in the shift mode at 25 MHz and built as a spine with
-  a tree for each column (861 cells, 10 levels, fanout 8), against 1,624
-  buffers in 24 levels before (`runs/07_closure.rst`).
+  a tree for each column (861 cells, 10 levels, fanout 8).
 - Capture with clk and pclk pulsed together is timed in the shift mode and
-  tested on the final netlist (`make scan-capture`).
-- Every stage reads the kit's SRAM views; the 512 read-data buffers are gone.
-- Global routing ends with no overflow, after narrower TopMetal1 straps,
-  Metal5 straps kept out of the channels and a taller south band.
-- Flow from RTL to GDS and hand-off views in about five minutes, with a
-  timing model checked against flat timing (`make model-check`).
+  tested on the final netlist. From release 1.1 every scan flop is compared
+  and every read port is seen through its bypass (`make scan-capture` with
+  `CAPTURE_BYPASS=1`); the same test fails on release 1.0's 544 unknowns.
+- ECO 1 as a scripted stage on the routed release, with its own sign-off
+  configuration (`signoff/sdu_eco1.toml`) and frozen table, a reference
+  netlist from the synthesized patched wrappers, and an equivalence proof of
+  each patched wrapper against release 1.0 with scan mode off, in CI.
+- Every stage reads the kit's SRAM views; global routing ends with no
+  overflow.
+- Flow from RTL to GDS and hand-off views in about five minutes, ECO 1 in
+  two and a half more, with timing models checked against flat timing
+  (`make model-check`).
 
 Open:
 
-- Three of the 30 mutants over all modules and one of the 20 in control
-  logic survive (27 of 30 and 19 of 20 pass the bars). Each has a reason why
-  no port or no short test can show it:
-  - The per-test FAIL_BITS counter saturates only after about 2^32 fail bits,
+- Two of the 30 mutants over all modules and one of the 20 in control logic
+  survive on the patched RTL (28 of 30 and 19 of 20 pass the bars). Each has
+  a reason why no port or no short test can show it:
+  - The per-test FAIL_BITS carry saturates only after about 2^32 fail bits,
     33 million all-fail shifts. Presetting it from the bench would need a
     reference into the design, which the sign-off command's bench check
     refuses.
   - Stage 1 of the log's reset synchronizer without its reset: the pclk side
     of the log leaves reset at most one pclk cycle earlier, inside the
     crossing's uncertainty, which the specification leaves free.
-  - The MBIST read register `bist_read_d1` of a slice held enabled: the
-    macro's output changes only on a read, each read is taken the next cycle
-    anyway, and no compare uses the register before the first read, so no
-    port can see it.
   - In the control-logic draw, bit 9 of the per-pattern underrun count stuck
-    at 0: a pattern has at most 512 strobes and the count restarts at the
-    last one, and a failing pattern has at most 511 underruns, so the bit is
-    never set.
+    at 0: a failing pattern has at most 511 underruns, so the bit is never
+    set.
+- Faults that hold a fold enable bit (memory, write, read or BIST enable) at
+  0 are not seen by the bench, since those enables are 0 whenever a read
+  register captures, and the log port A bypass is seen only by MBIST, which
+  fails in scan mode whatever the bypass returns. The BIST inputs other than
+  the BIST enable are not folded, so ATPG cannot observe their driving logic
+  through the macros.
 - Patterns shorter than 6 shifts in tests of more than two patterns hold
   `status_store_ready` low (a limit stated in the interface specification).
-- About 550 flops that capture SRAM read data are not compared by the
-  capture test, since the macros are disabled in scan mode and their outputs
-  are unknown in simulation.
 - The timing models cannot carry the reset bounds; the chip times the resets
   from the netlist.
+- Metal density is not checked by the sign-off command.
 
 ## Layout of the repository
 
@@ -121,7 +158,8 @@ Open:
 | `tests/` | scan shift, capture, four-state reset and timing-model testbenches |
 | `constraints/` | SDC for the modes func, shift, mbist and tap |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, ECO and view scripts |
-| `mk/` | make include of the timing model check |
+| `mk/` | make includes of the timing model check and of ECO 1 |
+| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description |
 | `scripts/` | the project's own checks and the CI and sign-off drivers |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review and integration notes |
@@ -131,9 +169,13 @@ Open:
 ## Building
 
 The design builds from this checkout and the installed tools. `make layout`
-runs synthesis through GDS and the hand-off views, `make signoff` rebuilds
-everything and runs the sign-off command with `--record` and the project's
-own checks, and `make release` does the same with the release bars. The
+runs synthesis through GDS and the hand-off views of release 1.0, and
+`make eco1` applies ECO 1 to that routed database and writes release 1.1's
+GDS and views. `make signoff` rebuilds both and runs the sign-off command on
+`sdu` and `sdu_eco1` with both power loads, comparing each with its record,
+and the project's own checks of both layouts. `make signoff-record` does the
+same and records the figures of `sdu_eco1`, and `make release` takes the
+release bars. The
 landing test is `make ci` (called by `.ci/run`). The sign-off command
 `signoff` is a tool the project needs; only its verdict SIGNOFF PASS signs
 the design off. `tools/README.rst` lists the tools and their versions.
