@@ -175,7 +175,7 @@ GDS and views. `make signoff` rebuilds both and runs the sign-off command on
 `sdu` and `sdu_eco1` with both power loads, comparing each with its record,
 and the project's own checks of both layouts. `make signoff-record` does the
 same and records the figures of `sdu_eco1`, and `make release` takes the
-release bars. The
-landing test is `make ci` (called by `.ci/run`). The sign-off command
-`signoff` is a tool the project needs; only its verdict SIGNOFF PASS signs
-the design off. `tools/README.rst` lists the tools and their versions.
+release bars. The landing test is `make ci` (called by `.ci/run`), which
+takes about 20 minutes. The sign-off command `signoff` is a tool the project
+needs; only its verdict SIGNOFF PASS signs the design off.
+`tools/README.rst` lists the tools and their versions.
