@@ -12,6 +12,8 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/model.mk
 include mk/eco1.mk
+include mk/eco2.mk
+include mk/spares.mk
 include tools/equiv.mk
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -147,14 +149,16 @@ $(BUILD_DIR)/$(DESIGN).scan_chains: $(dir $(ECO_START))$(DESIGN).scan_chains
 	cp $< $@
 endif
 
-# Repair rounds on the extracted routes, for the last violations
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/eco.tcl
+# Repair rounds on the extracted routes, for the last violations. An ECO
+# that may add no other cells names a script that only times the result.
+ECO_ROUNDS ?= eco.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(ECO_ROUNDS)
 
 $(BUILD_DIR)/5_eco.hash: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.hash
-	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/5_eco.log)
+	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/$(ECO_ROUNDS),$(BUILD_DIR)/5_eco.log)
 
 # ================================================================ finish
 FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/finish.tcl
@@ -232,18 +236,18 @@ ci-flow: place
 	@grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_floorplan.log
 
 # ================================================================ sign-off
-# Release 1.0 from RTL to GDS and views, ECO 1 on its routed database, then
-# the sign-off command on both with both power loads and the project's own
-# checks of both layouts
-signoff: layout eco1
+# Release 1.0 from RTL to GDS and views, ECO 1 on its routed database and
+# ECO 2 on ECO 1's, then the sign-off command on all three with both power
+# loads and the project's own checks of each layout
+signoff: layout eco1 eco2
 	bash scripts/run_signoff.sh
 
-# The same, writing the figures of ECO 1 into runs/signoff.csv
-signoff-record: layout eco1
+# The same, writing the figures of ECO 2 into runs/signoff.csv
+signoff-record: layout eco1 eco2
 	SIGNOFF_RUN=record bash scripts/run_signoff.sh
 
 # The same with the release bars, on a commit that holds the recorded figures
-release: layout eco1
+release: layout eco1 eco2
 	SIGNOFF_RUN=release bash scripts/run_signoff.sh
 
 # Every landing check, with a tally
