@@ -21,6 +21,10 @@ SCAN_NETLIST ?= $(SCAN_DIR)/3_place_scan.v
 SCAN_CHAINS  ?= $(SCAN_DIR)/sdu.scan_chains
 SCAN_SIM_DIR ?= $(SCAN_DIR)/sim
 
+# Spare-cell map of a layout with spare clusters (release 1.2 on); its
+# unused spare flops may stay off the chains
+SCAN_SPARES  ?=
+
 # ---------------------------------------------------------------- commands
 SCAN_LAYOUT_CMD = BUILD_DIR=$(SCAN_DIR) THREADS=$(SCAN_THREADS) \
                   $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(SCAN_THREADS)
@@ -57,7 +61,7 @@ $(SCAN_DIR)/3_place_scan.odb: $(SCAN_DIR)/3_place.odb $(SCAN_STITCH_INPUTS)
 # ---------------------------------------------------------------- checks
 scan-check:
 	python3 scripts/check_scan_chains.py --def $(SCAN_DEF) --chains $(SCAN_CHAINS) \
-	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl --tolerance $(SCAN_TOLERANCE)
+	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl --tolerance $(SCAN_TOLERANCE) $(addprefix --spares ,$(SCAN_SPARES))
 
 scan-sim:
 	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) \
@@ -77,10 +81,11 @@ CAPTURE_SIM_CMD   = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top ca
 # about one pattern of eight, hence the 64 patterns.
 CAPTURE_BYPASS   ?= 0
 CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_BYPASS)),64,1)
+CAPTURE_SPARES   ?= $(SCAN_SPARES)
 
 .PHONY: scan-capture
 
 scan-capture:
 	CAPTURE_SIM_CMD="$(CAPTURE_SIM_CMD)" CAPTURE_SEED=$(CAPTURE_SEED) \
-	    CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_BYPASS=$(CAPTURE_BYPASS) \
+	    CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_BYPASS=$(CAPTURE_BYPASS) CAPTURE_SPARES=$(CAPTURE_SPARES) \
 	    sh scripts/capture_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CAPTURE_DIR)
