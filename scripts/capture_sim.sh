@@ -24,7 +24,8 @@ python=${PYTHON_EXE:-python3}
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -s "$chains" ] || fail "no chain description $chains"
 mkdir -p "$work" || fail "cannot make $work"
-rm -f "$work/cells.txt" "$work/capture_refs.svh" "$work/read_ports.txt" "$work/sim.log" "$work/excluded.txt"
+rm -f "$work/cells.txt" "$work/capture_refs.svh" "$work/read_ports.txt" "$work/sim.log" "$work/excluded.txt" \
+    "$work/spares.txt"
 bypass=${CAPTURE_BYPASS:-0}
 patterns=${CAPTURE_PATTERNS:-1}
 case $bypass in
@@ -34,6 +35,9 @@ esac
 case $patterns in
     ''|*[!0-9]*|0) fail "CAPTURE_PATTERNS is '$patterns', not a count of one or more" ;;
 esac
+# CAPTURE_SPARES is the spare-cell map of a netlist with spare clusters
+spares=${CAPTURE_SPARES:-}
+[ -z "$spares" ] || [ -s "$spares" ] || fail "no spare-cell map $spares"
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -49,12 +53,12 @@ models="$cells/sg13g2_stdcell.v $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v $mem
 # directly or through the port's scan-mode bypass multiplexer, and the include
 # file gets a task that forces a port's bypass outputs to X.
 # shellcheck disable=SC2086
-"$python" - "$netlist" "$chains" "$work" $models <<'EOF' || fail "cannot build the cell table from $netlist and $chains"
+"$python" - "$netlist" "$chains" "$work" "$spares" $models <<'EOF' || fail "cannot build the cell table from $netlist and $chains"
 import re
 import sys
 
-netlist_path, chains_path, work = sys.argv[1:4]
-model_paths = sys.argv[4:]
+netlist_path, chains_path, work, spare_map = sys.argv[1:5]
+model_paths = sys.argv[5:]
 
 
 def stop(text):
@@ -294,6 +298,61 @@ for name, (cell, pins) in instances.items():
     if cell.startswith("sg13g2_dfrbpq"):
         domain[name] = clock_of(pins["CLK"][0])[0]
 
+# ---------------------------------------------------------------- spare flops
+# A spare flop off the chains is skipped only while its D, SCD, SCE and
+# RESET_B sit on a tie-low of its own cluster; with a map, every other scan
+# flop must be on a chain
+input_ports = set()
+for declaration in re.finditer(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]*);", text, re.M):
+    input_ports.update(name.strip() for name in declaration.group(1).split(","))
+sources = {}
+for name, (cell, pins) in instances.items():
+    for pin, nets in pins.items():
+        if pin in outputs.get(cell, ()):
+            for net in nets:
+                sources[net] = sources.get(net, 0) + 1
+
+
+def tied_low_in(pins, pin, cluster):
+    nets = pins.get(pin, [])
+    if len(nets) != 1 or sources.get(nets[0], 0) != 1 or nets[0].split("[")[0] in input_ports:
+        return False
+    tie, tie_pin = driver[nets[0]]
+    return tie.startswith(cluster) and kind(tie) == "sg13g2_tielo" and tie_pin == "L_LO"
+
+
+def unused_spare(name):
+    cluster = re.match(r"spare_c\d+_r\d+_", name)
+    cell, pins = instances[name]
+    return (cluster is not None and cell.startswith("sg13g2_sdfrbpq")
+            and all(tied_low_in(pins, pin, cluster.group(0)) for pin in ("D", "SCD", "SCE", "RESET_B")))
+
+
+on_chain = {flop["name"] for flop in flops}
+spare_flops = sorted(name for name, (cell, _) in instances.items()
+                     if name.startswith("spare_") and re.match(r"sg13g2_s?dfrbpq", cell))
+skipped = []
+if not spare_map:
+    if spare_flops:
+        stop(f"{len(spare_flops)} spare flops ({spare_flops[0]} first) and no spare-cell map")
+else:
+    try:
+        with open(spare_map) as listing:
+            counts = [line.rstrip("\n") for line in listing
+                      if line.startswith("#") and "unused spare flip-flops" in line]
+    except OSError as error:
+        stop(f"cannot read the spare-cell map: {error}")
+    header = re.fullmatch(r"# unused spare flip-flops: (\d+)", counts[0]) if len(counts) == 1 else None
+    if header is None:
+        stop(f"{spare_map} has no single line '# unused spare flip-flops: N'")
+    skipped = [name for name in spare_flops if name not in on_chain and unused_spare(name)]
+    if len(skipped) != int(header.group(1)):
+        stop(f"{len(skipped)} spare flops skipped as unused, the map counts {header.group(1)}")
+    off_chain = sorted(name for name, (cell, _) in instances.items()
+                       if cell.startswith("sg13g2_sdfrbpq") and name not in on_chain and name not in skipped)
+    if off_chain:
+        stop(f"{len(off_chain)} scan flops on no chain and not unused spares, {off_chain[0]} first")
+
 # ---------------------------------------------------------------- cones
 gates = sorted({flop["gate"] for flop in flops if flop["gate"]})
 gate_number = {name: number for number, name in enumerate(gates)}
@@ -369,6 +428,28 @@ with open(f"{work}/capture_refs.svh", "w") as refs:
                     refs.write(f"      {statement.format(target)}\n")
                 refs.write("    end\n")
         refs.write("    default: ;\n  endcase\nendtask\n")
+    if skipped:
+        refs.write("\n// Unused spare flops hold their reset, so Q stays 0\n")
+        refs.write("int spare_samples = 0;\nint spare_errors = 0;\n\n")
+        refs.write("task automatic check_spare(input string name, input logic q);\n"
+                   "  if (q !== 1'b0) begin\n"
+                   "    if (spare_errors < 10) begin\n"
+                   "      $display(\"spare flop %s: Q is %b at %0t\", name, q, $time);\n"
+                   "    end\n"
+                   "    spare_errors++;\n"
+                   "  end\n"
+                   "endtask\n\n")
+        refs.write("always @(negedge clk) begin\n  if (rst_n === 1'b1) begin\n    spare_samples++;\n")
+        for name in skipped:
+            refs.write(f"    check_spare(\"{name}\", {reference(name, 'Q')});\n")
+        refs.write("  end\nend\n\n")
+        refs.write(f"final begin\n  $display(\"spare flops: {len(skipped)} skipped, Q sampled at %0d falling clk edges, "
+                   f"%0d samples not 0, %s\", spare_samples, spare_errors, "
+                   f"spare_samples > 0 && spare_errors == 0 ? \"PASS\" : \"FAIL\");\nend\n")
+
+with open(f"{work}/spares.txt", "w") as listing:
+    for name in skipped:
+        listing.write(f"{name}\n")
 
 forced = sum(1 for flop in flops if flop["source"] >= 0)
 print(f"capture table: {len(flops)} flops in {len(chains)} chains, {len(gates)} clock gates, "
@@ -377,6 +458,9 @@ print(f"capture table: {len(flops)} flops in {len(chains)} chains, {len(gates)} 
 print(f"capture table: {len(ports)} macro read ports, {sum(1 for port in ports if port['nets'])} with a bypass, "
       f"{sum(len(port['nets']) for port in ports)} bypass multiplexers, "
       f"{sum(1 for flop in flops if flop['bypassed'])} flops downstream of a bypass")
+if spare_map:
+    print(f"capture table: {len(spare_flops)} spare flops, {len(skipped)} skipped as unused, "
+          f"map {spare_map} counts {len(skipped)}")
 EOF
 
 # ---------------------------------------------------------------- file list
@@ -414,10 +498,19 @@ grep -E '^crossing (clk|pclk) ' "$work/sim.log" | head -40
 grep '^excluded ' "$work/sim.log" > "$work/excluded.txt"
 echo "scan capture: $(wc -l < "$work/excluded.txt") excluded flops listed in $work/excluded.txt," \
      "flops downstream of each read port in $work/read_ports.txt"
+skipped=$(wc -l < "$work/spares.txt")
+if [ -n "$spares" ]; then
+    echo "scan capture: $skipped unused spare flops skipped, listed in $work/spares.txt"
+    grep -E '^spare flop' "$work/sim.log" | head -12
+fi
 
 if result=$(grep '^CAPTURE FAIL: ' "$work/sim.log"); then
     fail "${result#CAPTURE FAIL: }"
 fi
 [ $status -eq 0 ] || fail "the simulator exited with status $status, log $work/sim.log"
 result=$(grep '^CAPTURE PASS: ' "$work/sim.log") || fail "no pass line in $work/sim.log"
+if [ "$skipped" -gt 0 ]; then
+    grep -q '^spare flops: .*, PASS$' "$work/sim.log" || fail "a spare flop's Q was not 0 after reset, or went unchecked, log $work/sim.log"
+    result="$result, $skipped unused spare flops skipped"
+fi
 echo "SCAN CAPTURE: PASS ${result#CAPTURE PASS: }"

@@ -11,6 +11,10 @@ import sys
 
 COLUMN_NAMES = ["slice0", "slice1", "centre", "slice2", "slice3"]
 
+# An unused spare flop of a cluster holds these pins on the cluster's own tie-low
+SPARE_CLUSTER = re.compile(r"spare_c\d+_r\d+_")
+SPARE_TIED = ("D", "SCD", "SCE", "RESET_B")
+
 
 class Problems:
     def __init__(self):
@@ -157,6 +161,23 @@ def read_description(path):
     return chains
 
 
+# ---------------------------------------------------------------- spare-cell map
+def read_spare_map(path):
+    """Count of unused spare flip-flops from the map's header line."""
+    counts = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if not line.startswith("#") or "unused spare flip-flops" not in line:
+                continue
+            match = re.fullmatch(r"# unused spare flip-flops: (\d+)", line.rstrip("\n"))
+            if match is None:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            counts.append(int(match.group(1)))
+    if len(counts) != 1:
+        raise ValueError(f"{path} has {len(counts)} lines '# unused spare flip-flops: N', not one")
+    return counts[0]
+
+
 # ---------------------------------------------------------------- design
 class Design:
     def __init__(self, def_path, lef_paths):
@@ -270,6 +291,30 @@ class Design:
         driver = self.driver(self.pin_net.get((inst, pin), ""))
         return driver is not None and driver[0] != "PIN" and "tiehi" in self.master_name(driver[0])
 
+    def tied_low_in(self, inst, pin, cluster):
+        """Whether a pin's net has a tie-low of the cluster as its only source."""
+        net = self.pin_net.get((inst, pin))
+        if net is None:
+            return False
+        sources = []
+        for member, member_pin in self.nets[net]:
+            if member == "PIN":
+                if self.ports.get(member_pin) != "OUTPUT":
+                    sources.append((member, member_pin))
+            elif self.pins(member).get(member_pin) in ("OUTPUT", "INOUT"):
+                sources.append((member, member_pin))
+        if len(sources) != 1 or sources[0][0] == "PIN":
+            return False
+        tie = sources[0][0]
+        return tie.startswith(cluster) and re.search(r"_tielo$", self.master_name(tie)) is not None
+
+    def unused_spare(self, inst):
+        """A spare scan flop of a cluster that is still wired as placed."""
+        cluster = SPARE_CLUSTER.match(inst)
+        if cluster is None or not self.is_scan_flop(inst):
+            return False
+        return all(self.tied_low_in(inst, pin, cluster.group(0)) for pin in SPARE_TIED)
+
     def scan_targets(self, net):
         """Scan inputs that a net reaches through buffers and inverters."""
         targets = []
@@ -371,9 +416,9 @@ def check_order(label, cells, design, planned, sync_names, problems):
         problems.add(f"{label}: the chain ends on synchronizer first stage {previous[0]}")
 
 
-def check_scan_enable(design, problems):
+def check_scan_enable(design, skipped, problems):
     """scan_en reaches every scan enable pin, without inversion, through a
-    buffer tree."""
+    buffer tree. Unused spare flops hold their enable low instead."""
     reached = {}
     buffers = 0
     depth = 0
@@ -394,7 +439,7 @@ def check_scan_enable(design, problems):
                 buffers += 1
                 output = design.pin_net.get((inst, "X" if design.is_buffer(inst) else "Y"))
                 pending.append((output, inverted ^ design.is_inverter(inst), level + 1))
-    enables = [inst for inst in design.components if "SCE" in design.pins(inst)]
+    enables = [inst for inst in design.components if "SCE" in design.pins(inst) and inst not in skipped]
     for inst in enables:
         if inst not in reached:
             problems.add(f"scan_en does not reach {inst}/SCE")
@@ -415,12 +460,15 @@ def main():
     parser.add_argument("--max-spread", type=int, default=4, help="longest less shortest chain, in flops")
     parser.add_argument("--tolerance", type=float, default=10.0,
                         help="how far, in um, a cell may have moved out of its planned column")
+    parser.add_argument("--spares", metavar="MAP",
+                        help="spare-cell map; its unused spare flops may stay off the chains")
     options = parser.parse_args()
 
     try:
         design = Design(options.def_path, options.lef)
         description = read_description(options.chains)
         sync_names = synchronizer_instances(options.rtl)
+        unused_in_map = read_spare_map(options.spares) if options.spares else None
     except (OSError, ValueError) as error:
         print(f"FAIL cannot run: {error}")
         print("scan chains: FAIL")
@@ -431,6 +479,17 @@ def main():
         return 1
 
     problems = Problems()
+
+    # Spare flops: skipped only where their wiring shows them unused
+    spare_flops = sorted(inst for inst in design.components if inst.startswith("spare_") and design.is_flop(inst))
+    skipped = set()
+    if unused_in_map is None:
+        if spare_flops:
+            problems.add(f"{len(spare_flops)} spare flops ({spare_flops[0]} first) and no spare-cell map")
+    else:
+        skipped = {inst for inst in spare_flops if design.unused_spare(inst)}
+        if len(skipped) != unused_in_map:
+            problems.add(f"{len(skipped)} spare flops skipped as unused, the map counts {unused_in_map}")
 
     # Columns as stitched. Later steps move cells a little, which may carry
     # one just across a column edge; more than the tolerance is a fault.
@@ -504,7 +563,7 @@ def main():
             problems.add(f"description lists chain {chain}, beyond {options.count} chains")
 
     # Every scan flop on exactly one chain
-    missing = sorted(scan_flops - set(on_chain))
+    missing = sorted(scan_flops - set(on_chain) - skipped)
     for name in missing[:20]:
         problems.add(f"scan flop {name} is on no chain")
     if len(missing) > 20:
@@ -513,7 +572,7 @@ def main():
         if len(chains) > 1:
             problems.add(f"scan flop {name} is on chains {chains}")
 
-    enables, buffers, depth = check_scan_enable(design, problems)
+    enables, buffers, depth = check_scan_enable(design, skipped, problems)
 
     # Balance
     if lengths:
@@ -530,6 +589,9 @@ def main():
     print(f"lockup latches  {lockup_total}")
     print(f"column edges    {' '.join(f'{edge:.1f}' for edge in design.columns)} um")
     print(f"scan_en         {enables} enable pins, {buffers} buffers and inverters, {depth} levels")
+    if unused_in_map is not None or spare_flops:
+        print(f"spare flops     {len(spare_flops)} in the layout, {len(skipped)} skipped as unused, "
+              f"map {unused_in_map if unused_in_map is not None else 'not given'}")
     if problems.lines:
         print(f"scan chains: FAIL ({len(problems.lines)} problems)")
         return 1
