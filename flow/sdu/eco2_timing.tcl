@@ -49,6 +49,7 @@ set report [open $build_dir/5_eco2_leaves.rpt w]
 puts $report [format "%-28s %-5s %5s %6s %9s %15s %15s %15s %15s" leaf clock sinks spares branch_um \
                   "late arrival" "early arrival" "hold capture" "setup launch"]
 set losses 0
+set lost {}
 set spare_slew 0.0
 foreach line $rows {
     lassign $line leaf root sinks spares branch hold_before setup_before late_before early_before
@@ -57,6 +58,8 @@ foreach line $rows {
     set early {}
     set hold  1e9
     set setup 1e9
+    set hold_pin  {}
+    set setup_pin {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
@@ -74,11 +77,13 @@ foreach line $rows {
                 set slack [get_property $pin slack_min]
                 if {[string is double -strict $slack] && $slack < $hold} {
                     set hold $slack
+                    set hold_pin $pin
                 }
             } else {
                 set slack [get_property $pin slack_max]
                 if {[string is double -strict $slack] && $slack < $setup} {
                     set setup $slack
+                    set setup_pin $pin
                 }
             }
         }
@@ -90,6 +95,32 @@ foreach line $rows {
     puts $report [format "%-28s %-5s %5d %6d %9.2f %15s %15s %15s %15s" $leaf $root $sinks $spares $branch {*}$cells]
     if {$hold - $hold_before < -0.010 || $setup - $setup_before < -0.010} {
         incr losses
+        lappend lost [list $leaf $branch $hold_before $hold $hold_pin min $setup_before $setup $setup_pin max]
+    }
+}
+
+# The worst path of each leaf that lost, by its start and end
+puts $report "\nPaths of the leaves that lost more than 10 ps (worst hold path captured on the leaf,"
+puts $report "worst setup path launched from it), slack before and after in ns:"
+foreach entry $lost {
+    lassign $entry leaf branch
+    puts $report [format "%s, spare branch %.0f um:" $leaf $branch]
+    foreach {before after pin delay} [lrange $entry 2 end] {
+        if {$after - $before >= -0.010 || $pin eq {}} {
+            continue
+        }
+        if {$delay eq "min"} {
+            set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+        } else {
+            set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+        }
+        set check [expr {$delay eq "min" ? "hold" : "setup"}]
+        if {$path eq {}} {
+            puts $report [format "  %-5s %7.3f -> %7.3f  through %s" $check $before $after [get_full_name $pin]]
+            continue
+        }
+        puts $report [format "  %-5s %7.3f -> %7.3f  %s -> %s" $check $before $after \
+                          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
 puts $report "\n[llength $rows] leaves took spare clock pins; $losses lost more than 10 ps of hold or setup"
@@ -101,6 +132,20 @@ puts [format "eco2 timing: %d leaves, %d lost over 10 ps, spare clock slew up to
 # Clock power of the spare flip-flops, which is all the power they draw
 set_scene [scene_of func slow]
 report_power -scene [scene_of func slow] -instances [get_cells spare_*_sdff_*] > $build_dir/5_eco2_spare_power.rpt
+set channel [open $build_dir/5_eco2_spare_power.rpt]
+set flops 0
+set total 0.0
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 5 && [string match spare_* [lindex $line 4]]} {
+        incr flops
+        set total [expr {$total + [lindex $line 3]}]
+    }
+}
+close $channel
+if {$flops == 0} {
+    error "eco2 timing: no spare flip-flop in the power report"
+}
+puts [format "eco2 timing: %d spare flip-flops draw %.1f uW at the slow corner" $flops [expr {$total * 1e6}]]
 
 write_db  $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
