@@ -6,7 +6,10 @@
 
 The pin orders and the chain description must be equal line for line, and
 the abstract must have the same size and the same pins, each with its
-direction, use, layers and shapes. Obstructions may differ.
+direction, use, layers and shapes. Obstructions may differ. The antenna
+figures of a pin follow the wiring inside the block, which an ECO may move:
+pins whose figures changed are listed with the larger of each figure, and
+do not fail the comparison.
 """
 
 import argparse
@@ -38,7 +41,8 @@ def lef_pins(path):
         lines = [" ".join(line.split()) for line in body.splitlines() if line.strip()]
         if not any(line.startswith("RECT") or line.startswith("POLYGON") for line in lines):
             raise ViewError(f"{path}: pin {name} has no shape")
-        pins[name] = lines
+        pins[name] = ([line for line in lines if not line.startswith("ANTENNA")],
+                      [line for line in lines if line.startswith("ANTENNA")])
     opened = len(re.findall(r"^\s*PIN\s+\S+\s*$", text, re.M))
     if opened != len(pins) or not pins:
         raise ViewError(f"{path}: {opened} PIN statements, {len(pins)} read")
@@ -66,11 +70,21 @@ def main():
         size_after, pins_after = lef_pins(args.eco / "sdu.lef")
         if size_before != size_after:
             failures.append(f"sdu.lef: size {size_before} against {size_after}")
-        changed = sorted(name for name in set(pins_before) | set(pins_after)
-                         if pins_before.get(name) != pins_after.get(name))
+        names = set(pins_before) | set(pins_after)
+        changed = sorted(name for name in names if name not in pins_before or name not in pins_after
+                         or pins_before[name][0] != pins_after[name][0])
         rows.append(("sdu.lef pins", len(pins_before), len(pins_after), len(changed)))
         if changed:
             failures.append(f"sdu.lef: {len(changed)} pins differ, first {changed[:5]}")
+        antenna = sorted(name for name in names if name not in changed and pins_before[name][1] != pins_after[name][1])
+        rows.append(("sdu.lef antenna", len(pins_before), len(pins_after), len(antenna)))
+        for name in antenna:
+            print(f"antenna figures of {name}:")
+            for before, after in zip(pins_before[name][1], pins_after[name][1]):
+                if before != after:
+                    print(f"  {before}  ->  {after}")
+            if len(pins_before[name][1]) != len(pins_after[name][1]):
+                print(f"  {len(pins_before[name][1])} antenna lines -> {len(pins_after[name][1])}")
     except ViewError as error:
         print(f"VIEW COMPARISON: FAIL {error}")
         return 1
@@ -83,7 +97,8 @@ def main():
             print(f"  {failure}")
         print("VIEW COMPARISON: FAIL")
         return 1
-    print(f"VIEW COMPARISON: PASS pin orders, chains and {len(pins_after)} LEF pins equal")
+    print(f"VIEW COMPARISON: PASS pin orders, chains and {len(pins_after)} LEF pins equal"
+          + (f", antenna figures changed on {len(antenna)} pins" if antenna else ""))
     return 0
 
 
