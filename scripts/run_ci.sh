@@ -33,6 +33,21 @@ signoff_step() {
     [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
+# The same, for a run started in the background with signoff_start
+signoff_start() {
+    local config=$1
+    local out=$2
+    shift 2
+    rm -f "$out.status"
+    ( signoff run "$config" --out "$out" "$@" > "$out.txt" 2>&1; echo $? > "$out.status" ) &
+}
+
+signoff_verdict() {
+    local out=$1
+    cat "$out.txt"
+    [ -f "$out.status" ] && [ "$(cat "$out.status")" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
 # ---------------------------------------------------------------- tools present
 step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; do command -v $tool >/dev/null || { echo "missing: $tool"; exit 1; }; done'
 
@@ -58,12 +73,34 @@ step eco1-function signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-func
 step eco1-equivalence make eco1-equiv
 
 # The ECO on release 1.0's routed database, its frozen figures, its
-# equivalence with the reference netlist and its capture test
+# equivalence with the reference netlist and its capture test. ECO 2 is laid
+# out on it in the background meanwhile.
 step eco1-layout make views eco1
-step eco1-frozen signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-layout --only frozen,equiv
+( make eco2 > build/signoff/ci-eco2-layout.log 2>&1; echo $? > build/signoff/ci-eco2-layout.status ) &
+eco2_layout=$!
+signoff_start signoff/sdu_eco1.toml build/signoff/ci-eco1-layout --only frozen,equiv
 eco="SCAN_DEF=build/sdu_eco1/6_final.def SCAN_NETLIST=build/sdu_eco1/6_final.v SCAN_CHAINS=build/sdu_eco1/sdu.scan_chains SCAN_DIR=build/sdu_eco1/scan"
 step eco1-scan-capture make scan-capture $eco CAPTURE_DIR=build/sdu_eco1/capture CAPTURE_BYPASS=1
 step eco1-views python3 scripts/compare_views.py --release build/sdu/views --eco build/sdu_eco1/views
+
+# ---------------------------------------------------------------- ECO 2
+# Spare cells on release 1.1's routed database: the stage's own checks, the
+# spare-cell check and its faults, the chains with the spare flip-flops
+# skipped by structure, the capture test and the views. Its frozen and
+# equivalence checks run beside ECO 1's.
+wait $eco2_layout
+step eco2-layout sh -c 'tail -3 build/signoff/ci-eco2-layout.log; [ "$(cat build/signoff/ci-eco2-layout.status)" -eq 0 ]'
+signoff_start signoff/sdu_eco2.toml build/signoff/ci-eco2-layout --only frozen,equiv
+eco2="SCAN_DEF=build/sdu_eco2/6_final.def SCAN_NETLIST=build/sdu_eco2/6_final.v SCAN_CHAINS=build/sdu_eco2/sdu.scan_chains SCAN_DIR=build/sdu_eco2/scan SCAN_SPARES=build/sdu_eco2/views/sdu.spares"
+step eco2-spare-cells make spare-check
+step eco2-spare-check-faults make spare-check-test
+step eco2-scan-chains make scan-check $eco2 SCAN_TOLERANCE=20
+step eco2-scan-shift make scan-sim $eco2
+step eco2-scan-capture make scan-capture $eco2 CAPTURE_DIR=build/sdu_eco2/capture CAPTURE_BYPASS=1
+step eco2-views python3 scripts/compare_views.py --release build/sdu_eco1/views --eco build/sdu_eco2/views
+wait
+step eco1-frozen signoff_verdict build/signoff/ci-eco1-layout
+step eco2-frozen signoff_verdict build/signoff/ci-eco2-layout
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

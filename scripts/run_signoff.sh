@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh  Sign-off of release 1.0 and ECO 1 with own checks
+# run_signoff.sh  Sign-off of releases 1.0, 1.1 and 1.2 with own checks
 # ============================================================================
 set -uo pipefail
 
 build=build/sdu
 eco=build/sdu_eco1
+eco2=build/sdu_eco2
 passed=0
 failed=0
 failures=""
@@ -47,29 +48,34 @@ signoff_verdict() {
 mkdir -p build/signoff
 
 # ---------------------------------------------------------------- sign-off command
-# Release 1.0 (sdu) is compared with its record in runs/signoff.csv. ECO 1
-# (sdu_eco1) is compared with its own rows, which SIGNOFF_RUN=record writes
-# once. SIGNOFF_RUN=release takes the release bars on both.
+# Release 1.0 (sdu) and ECO 1 (sdu_eco1) are compared with their records in
+# runs/signoff.csv. ECO 2 (sdu_eco2) is compared with its own rows, which
+# SIGNOFF_RUN=record writes once. SIGNOFF_RUN=release takes the release bars
+# on all three.
 case ${SIGNOFF_RUN:-signoff} in
-    release) sdu_flags=(--release); eco_flags=(--release) ;;
-    record)  sdu_flags=();          eco_flags=(--record) ;;
-    signoff) sdu_flags=();          eco_flags=() ;;
+    release) sdu_flags=(--release); eco_flags=(--release); eco2_flags=(--release) ;;
+    record)  sdu_flags=();          eco_flags=();          eco2_flags=(--record) ;;
+    signoff) sdu_flags=();          eco_flags=();          eco2_flags=() ;;
     *) echo "unknown SIGNOFF_RUN ${SIGNOFF_RUN}"; exit 2 ;;
 esac
 
 start=$(date +%s)
 signoff_start signoff/sdu.toml build/signoff/sdu "${sdu_flags[@]}"
 signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1 "${eco_flags[@]}"
+signoff_start signoff/sdu_eco2.toml build/signoff/sdu_eco2 "${eco2_flags[@]}"
 wait
-echo "sign-off runs of sdu and sdu_eco1 side by side: $(( $(date +%s) - start )) s"
+echo "sign-off runs of sdu, sdu_eco1 and sdu_eco2 side by side: $(( $(date +%s) - start )) s"
 step signoff-sdu signoff_verdict build/signoff/sdu PASS
 step signoff-sdu_eco1 signoff_verdict build/signoff/sdu_eco1 PASS
+step signoff-sdu_eco2 signoff_verdict build/signoff/sdu_eco2 PASS
 
 signoff_start signoff/sdu.toml build/signoff/sdu-mbist -D load=mbist --only power,ir
 signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1-mbist -D load=mbist --only power,ir
+signoff_start signoff/sdu_eco2.toml build/signoff/sdu_eco2-mbist -D load=mbist --only power,ir
 wait
 step signoff-sdu-mbist-load signoff_verdict build/signoff/sdu-mbist "PASS|PARTIAL"
 step signoff-sdu_eco1-mbist-load signoff_verdict build/signoff/sdu_eco1-mbist "PASS|PARTIAL"
+step signoff-sdu_eco2-mbist-load signoff_verdict build/signoff/sdu_eco2-mbist "PASS|PARTIAL"
 
 # ---------------------------------------------------------------- own checks of release 1.0
 final="SCAN_DEF=$build/6_final.def SCAN_NETLIST=$build/6_final.v SCAN_CHAINS=$build/sdu.scan_chains SCAN_DIR=$build/scan_final"
@@ -93,6 +99,18 @@ step eco1-reset-x make reset-x BUILD_DIR=$eco RESET_NETLIST=$eco/6_final.v
 step eco1-bench-random-state make bench-random-state BUILD_DIR=$eco BENCH_DESIGN=eco/design.json
 step eco1-wrapper-equivalence make eco1-equiv
 step eco1-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco/6_final.gds
+
+# ---------------------------------------------------------------- own checks of ECO 2
+final="SCAN_DEF=$eco2/6_final.def SCAN_NETLIST=$eco2/6_final.v SCAN_CHAINS=$eco2/sdu.scan_chains SCAN_DIR=$eco2/scan_final SCAN_SPARES=$eco2/views/sdu.spares"
+step eco2-spare-cells make spare-check
+step eco2-spare-check-faults make spare-check-test
+step eco2-scan-chains make scan-check $final SCAN_TOLERANCE=20
+step eco2-scan-shift make scan-sim $final
+step eco2-scan-capture make scan-capture $final CAPTURE_DIR=$eco2/capture_final CAPTURE_BYPASS=1
+step eco2-timing-model make model-check BUILD_DIR=$eco2
+step eco2-views python3 scripts/compare_views.py --release $eco/views --eco $eco2/views
+step eco2-reset-x make reset-x BUILD_DIR=$eco2 RESET_NETLIST=$eco2/6_final.v
+step eco2-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco2/6_final.gds
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
