@@ -92,3 +92,29 @@ listed below, with the check that covers each.
    E5    low       ``make signoff`` ran sdu with ``--record``, which compares  ``make signoff`` runs sdu against its record, and           record check of both
                    nothing.                                                    sdu_eco1 is recorded once by ``make signoff-record``.       configurations
    ====  ========  ==========================================================  ==========================================================  =========================
+
+3 Findings on ECO 2
+===================
+
+The plan of ECO 2, the spare-cell clusters of release 1.2, was reviewed
+before it was built. Its findings and their fixes are listed below, with the
+check that covers each.
+
+.. table:: Review findings on ECO 2
+
+   ====  ========  ==========================================================  ==========================================================  =========================
+   No.   Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  =========================
+   S1    high      A spare flip-flop with its clock pin tied is an             Each spare flip-flop is clocked from an ungated clk or      constrained and clocks
+                   unclocked register to the timer, so the constrained check   pclk leaf net with room (at most 8 sinks). The new sinks    checks of sdu_eco2;
+                   fails in every mode whatever the pin's constant.            are listed in the frozen check's exceptions.                frozen clock_tree item
+   S2    medium    One tie-low and one tie-high for a whole cluster carry 16   Ties carry at most 8 loads: a cluster has five tie-lows     electrical check;
+                   or more loads, over the cell library's fanout limit of 8.   (four loaded, one free) and one free tie-high.              ``make spare-check``,
+                                                                                                                           which fails a tie with 9
+   S3    medium    A spare flip-flop of another master cannot join a chain,    The spare flip-flops are sg13g2_sdfrbpq_1. The scan chain   ``make scan-check`` and
+                   and a skip by name would hide a used spare flip-flop left   check and the capture test skip one only when its data,     ``make scan-capture``
+                   out of the chains.                                          scan data, scan enable and reset sit on a tie-low of its    with the spare-cell map;
+                                                                               own cluster, and the count skipped must equal the map's.    their fault cases
+   S4    low       CI with both ECO layouts and their frozen and equivalence   The ECO 2 layout runs beside the ECO 1 checks, and the two  CI step times
+                   steps in sequence would take about 26 minutes.              configurations' frozen and equivalence runs overlap.
+   ====  ========  ==========================================================  ==========================================================  =========================
