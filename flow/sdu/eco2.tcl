@@ -229,10 +229,12 @@ if {[info exists ::env(SPARE_CLUSTERS)] && $::env(SPARE_CLUSTERS) ne ""} {
 puts "eco2: [llength $cluster_list] clusters"
 
 # ---------------------------------------------------------------- clock leaves
-# A leaf is a net of the tree that feeds only sinks; it is ungated when the
-# way back to its clock port passes buffers only. The TAP clock is left
-# out: a spare flip-flop taken into use must be able to join a chain, and
-# the chains hold clk and pclk registers only.
+# A leaf is a net of the tree that feeds only register clock pins; it is
+# ungated when the way back to its clock port passes buffers only. Nets into
+# macros and clock gates are left out, since the tree clocks those ahead of
+# the registers, and so is the TAP clock: a spare flip-flop taken into use
+# must be able to join a chain, and the chains hold clk and pclk registers
+# only.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -280,7 +282,8 @@ foreach net [$block getNets] {
             continue
         }
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "CLOCK"} {
+        set master [[$iterm getInst] getMaster]
+        if {[$mterm getSigType] ne "CLOCK" || [$master isBlock] || [string match *lgcp* [$master getName]]} {
             set leaf 0
             break
         }
@@ -293,13 +296,10 @@ foreach net [$block getNets] {
     if {$root ni {clk pclk}} {
         continue
     }
-    dict set leaves [$net getName] [list $net $root $sinks 0]
+    dict set leaves [$net getName] [list $net $root $sinks 0 0 0]
 }
 puts "eco2: [dict size $leaves] ungated leaf nets"
 
-# A leaf that takes a spare branch carries more wire and arrives later, so
-# its registers' hold (as capture) and setup (as launch) both lose. Only
-# leaves with room on both take a branch.
 # Mean late and early clock arrival at a leaf's sinks
 proc leaf_arrival {net} {
     set late  {}
@@ -315,9 +315,16 @@ proc leaf_arrival {net} {
     list [mean $late] [mean $early]
 }
 
-set leaf_start {}
-set hold_room  0.10
-set setup_room 0.20
+# A leaf that takes a spare branch carries more wire and arrives later, so
+# its registers' hold (as capture) and setup (as launch) both lose. The
+# first full run lost about 0.2 ps of hold at the fast corner and 0.7 ps of
+# setup at the slow one for each micron of branch. A leaf takes a branch
+# only where its room covers that loss with a margin to spare.
+set leaf_start   {}
+set hold_room    0.05
+set setup_room   0.10
+set hold_per_um  0.0002
+set setup_per_um 0.0007
 extract_corners $build_dir/5_start {slow fast}
 set eligible 0
 dict for {name entry} $leaves {
@@ -346,6 +353,7 @@ dict for {name entry} $leaves {
         dict unset leaves $name
     } else {
         dict set leaf_start $name [list $hold $setup {*}[leaf_arrival $net]]
+        dict set leaves $name [list $net $root $sinks 0 $hold $setup]
         incr eligible
     }
 }
@@ -375,26 +383,45 @@ proc leaf_distance {net x y} {
 
 # A leaf takes at most two spare clock pins, so that no leaf carries more
 # than one extra branch's worth of wire; the second flip-flop of a cluster
-# joins its first one's leaf where that has room
+# joins its first one's leaf where that has room. The nearest leaf whose
+# room covers the branch's loss is taken.
 proc nearest_leaf {x y} {
-    global leaves tie_loads
+    global leaves tie_loads dbu hold_room setup_room hold_per_um setup_per_um
     set best {}
     set best_distance 1e18
+    set fallback {}
+    set fallback_distance 1e18
+    set fallback_margin 0
     foreach name [lsort [dict keys $leaves]] {
-        lassign [dict get $leaves $name] net root sinks spares
+        lassign [dict get $leaves $name] net root sinks spares hold setup
         if {$sinks >= $tie_loads || $spares >= 2} {
             continue
         }
         set distance [leaf_distance $net $x $y]
-        if {$distance < $best_distance} {
+        set branch [expr {$distance / double($dbu)}]
+        set margin [expr {min($hold - $hold_room - $hold_per_um * $branch,
+                              $setup - $setup_room - $setup_per_um * $branch)}]
+        if {$margin >= 0 && $distance < $best_distance} {
             set best_distance $distance
             set best $name
         }
+        if {$hold >= $hold_room && $setup >= $setup_room && $distance < $fallback_distance} {
+            set fallback_distance $distance
+            set fallback_margin $margin
+            set fallback [list $name $distance]
+        }
     }
-    if {$best eq {}} {
+    if {$best ne {}} {
+        return [list $best $best_distance]
+    }
+    # Where no leaf has room for the branch, the nearest with room for a
+    # short one is taken, and its loss is reported
+    if {$fallback eq {}} {
         error "eco2: no leaf net with room for a spare flip-flop"
     }
-    list $best $best_distance
+    puts [format "eco2: no leaf covers the branch at %.1f, %.1f um; %s is the nearest with room (%.3f ns short)" \
+              [um $x] [um $y] [lindex $fallback 0] [expr {-$fallback_margin}]]
+    return $fallback
 }
 
 # ---------------------------------------------------------------- build
@@ -501,9 +528,9 @@ foreach cluster $cluster_list {
     # Clock pins on the nearest leaf with room, counting earlier spares
     foreach flop $flops {
         lassign [nearest_leaf $x $y] name distance
-        lassign [dict get $leaves $name] net root sinks spares
+        lassign [dict get $leaves $name] net root sinks spares hold setup
         [$flop findITerm CLK] connect $net
-        dict set leaves $name [list $net $root [expr {$sinks + 1}] [expr {$spares + 1}]]
+        dict set leaves $name [list $net $root [expr {$sinks + 1}] [expr {$spares + 1}] $hold $setup]
         lappend flop_clocks [list [$flop getName] $name $root [expr {$sinks + 1}] [um $distance]]
     }
 }

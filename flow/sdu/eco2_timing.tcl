@@ -15,7 +15,8 @@ apply_design_settings
 
 # ---------------------------------------------------------------- timing
 # ECO 2 may add only its spare and tie cells, so nothing is repaired here:
-# a miss stops the build, and its cause goes back into the cluster plan
+# a miss stops the build once the reports below are written, and its cause
+# goes back into the cluster plan
 extract_corners $build_dir/5_eco {slow fast}
 set setup_worst [worst_slack -max]
 set hold_worst  [worst_slack -min]
@@ -30,9 +31,6 @@ puts $channel [format "%-6s %10s %10s %7s %9s %11s" round setup_ns hold_ns limit
 puts $channel [format "%-6d %10.3f %10.3f %7d %9d %11d" 0 $setup_worst $hold_worst $limits $antennas $violations]
 close $channel
 
-if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0 || $antennas > 0 || $violations > 0} {
-    error "eco2 timing: the spare cells leave violations"
-}
 # ---------------------------------------------------------------- leaves
 # Each leaf that took spare clock pins, before and after: a longer leaf
 # arrives later, which costs hold where it captures and setup where it
@@ -129,6 +127,38 @@ close $report
 puts [format "eco2 timing: %d leaves, %d lost over 10 ps, spare clock slew up to %.3f ns" \
           [llength $rows] $losses $spare_slew]
 
+# Clock arrival of the registers without and with the spare flip-flops,
+# which sit at the ends of the new branches
+foreach corner {slow fast} {
+    set scene [scene_of func $corner]
+    foreach clock {clk pclk} {
+        set own   {}
+        set spare {}
+        foreach {name latency} [lindex [clock_pin_latencies $clock $scene] 0] {
+            if {[string match spare_* $name]} {
+                lappend spare $latency
+            } else {
+                lappend own $latency
+            }
+        }
+        set line [format "%-4s at %-4s: registers %.3f to %.3f ns (skew %.3f)" $clock $corner \
+                      [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] \
+                      [expr {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own]}]]
+        if {[llength $spare] > 0} {
+            append line [format ", %d spare flip-flops %.3f to %.3f ns" [llength $spare] \
+                             [tcl::mathfunc::min {*}$spare] [tcl::mathfunc::max {*}$spare]]
+        }
+        puts "eco2 timing: $line"
+        lappend arrivals $line
+    }
+}
+set report [open $build_dir/5_eco2_leaves.rpt a]
+puts $report "\nClock arrival at the register clock pins, func mode:"
+foreach line $arrivals {
+    puts $report "  $line"
+}
+close $report
+
 # Clock power of the spare flip-flops, which is all the power they draw
 set_scene [scene_of func slow]
 report_power -scene [scene_of func slow] -instances [get_cells spare_*_sdff_*] > $build_dir/5_eco2_spare_power.rpt
@@ -147,6 +177,9 @@ if {$flops == 0} {
 }
 puts [format "eco2 timing: %d spare flip-flops draw %.1f uW at the slow corner" $flops [expr {$total * 1e6}]]
 
+if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0 || $antennas > 0 || $violations > 0} {
+    error "eco2 timing: the spare cells leave violations, see 5_eco2_leaves.rpt"
+}
 write_db  $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
 write_figures 5_eco [dict create eco_rounds 0 drc $violations antenna $antennas]
