@@ -204,16 +204,16 @@ foreach point $points {
     if {$found eq {}} {
         error "eco2: no place clear of port buffers near [um $x], [um $y]"
     }
-    lappend placed_points $found
+    lappend placed_points [list {*}$found $x $y]
 }
 
-# Names: rows of clusters from south to north, columns west to east
-set row_ys [lsort -integer -unique [lmap point $placed_points {lindex $point 1}]]
+# Names: rows of the grid from south to north, columns west to east, by
+# the grid point that each cluster was laid out from
+set row_ys [lsort -integer -unique [lmap point $placed_points {lindex $point 3}]]
 set clusters {}
-foreach point [lsort -integer -index 0 $placed_points] {
-    lassign $point x y
-    set r [lsearch -exact -integer $row_ys $y]
-    dict lappend clusters $r $point
+foreach point [lsort -integer -index 2 $placed_points] {
+    lassign $point x y grid_x grid_y
+    dict lappend clusters [lsearch -exact -integer $row_ys $grid_y] [list $x $y]
 }
 set cluster_list {}
 foreach r [lsort -integer [dict keys $clusters]] {
