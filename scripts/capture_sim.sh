@@ -300,8 +300,8 @@ for name, (cell, pins) in instances.items():
 
 # ---------------------------------------------------------------- spare flops
 # A spare flop off the chains is skipped only while its D, SCD, SCE and
-# RESET_B sit on a tie-low of its own cluster; with a map, every other scan
-# flop must be on a chain
+# RESET_B sit on a tie-low of its own cluster and its Q drives nothing; with
+# a map, every other scan flop must be on a chain
 input_ports = set()
 for declaration in re.finditer(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]*);", text, re.M):
     input_ports.update(name.strip() for name in declaration.group(1).split(","))
@@ -321,11 +321,27 @@ def tied_low_in(pins, pin, cluster):
     return tie.startswith(cluster) and kind(tie) == "sg13g2_tielo" and tie_pin == "L_LO"
 
 
+loads = {}
+for name, (cell, pins) in instances.items():
+    for pin, nets in pins.items():
+        if pin not in outputs.get(cell, ()):
+            for net in nets:
+                loads[net] = loads.get(net, 0) + 1
+output_ports = set()
+for declaration in re.finditer(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]*);", text, re.M):
+    output_ports.update(name.strip() for name in declaration.group(1).split(","))
+
+
+def unloaded(pins, pin):
+    return all(loads.get(net, 0) == 0 and net.split("[")[0] not in output_ports for net in pins.get(pin, []))
+
+
 def unused_spare(name):
     cluster = re.match(r"spare_c\d+_r\d+_", name)
     cell, pins = instances[name]
     return (cluster is not None and cell.startswith("sg13g2_sdfrbpq")
-            and all(tied_low_in(pins, pin, cluster.group(0)) for pin in ("D", "SCD", "SCE", "RESET_B")))
+            and all(tied_low_in(pins, pin, cluster.group(0)) for pin in ("D", "SCD", "SCE", "RESET_B"))
+            and unloaded(pins, "Q"))
 
 
 on_chain = {flop["name"] for flop in flops}

@@ -11,7 +11,8 @@ import sys
 
 COLUMN_NAMES = ["slice0", "slice1", "centre", "slice2", "slice3"]
 
-# An unused spare flop of a cluster holds these pins on the cluster's own tie-low
+# An unused spare flop of a cluster holds these pins on the cluster's own
+# tie-low, and its Q drives nothing
 SPARE_CLUSTER = re.compile(r"spare_c\d+_r\d+_")
 SPARE_TIED = ("D", "SCD", "SCE", "RESET_B")
 
@@ -309,11 +310,15 @@ class Design:
         return tie.startswith(cluster) and re.search(r"_tielo$", self.master_name(tie)) is not None
 
     def unused_spare(self, inst):
-        """A spare scan flop of a cluster that is still wired as placed."""
+        """A spare scan flop of a cluster that is still wired as placed: its
+        inputs on its cluster's tie-low and its output unloaded."""
         cluster = SPARE_CLUSTER.match(inst)
         if cluster is None or not self.is_scan_flop(inst):
             return False
-        return all(self.tied_low_in(inst, pin, cluster.group(0)) for pin in SPARE_TIED)
+        if not all(self.tied_low_in(inst, pin, cluster.group(0)) for pin in SPARE_TIED):
+            return False
+        net = self.pin_net.get((inst, "Q"))
+        return net is None or all(member == (inst, "Q") for member in self.nets[net])
 
     def scan_targets(self, net):
         """Scan inputs that a net reaches through buffers and inverters."""

@@ -77,6 +77,7 @@ rewire sce_scan_en $flop SCE scan_en || exit 2
 rewire reset_rst_n $flop RESET_B rst_n || exit 2
 rewire other_cluster spare_c00_r0_tielo_1 rename spare_c99_r99_tielo_1 || exit 2
 rewire q_tiehi spare_c00_r0_tiehi_1 L_HI ${flop}_Q || exit 2
+rewire q_taken spare_c00_r0_inv_1 A ${flop}_Q || exit 2
 
 # ---------------------------------------------------------------- cases
 passed=0
@@ -119,12 +120,14 @@ expect fail check-sce-tiehi     check "$work/sce_tiehi.def" "$work/less_one.map"
 expect fail check-sce-scan-en   check "$work/sce_scan_en.def" "$work/less_one.map"
 expect fail check-reset-rst-n   check "$work/reset_rst_n.def" "$work/less_one.map"
 expect fail check-other-cluster check "$work/other_cluster.def" "$work/less_one.map"
+expect fail check-q-taken       check "$work/q_taken.def" "$work/less_one.map"
 
 # These capture cases stop on the netlist table, before the simulation
 expect fail capture-no-map      capture "$netlist" "" no_map
 expect fail capture-more-one    capture "$netlist" "$work/more_one.map" more_one
 expect fail capture-sce-tiehi   capture "$work/sce_tiehi.v" "$work/less_one.map" sce_tiehi
 expect fail capture-other-cluster capture "$work/other_cluster.v" "$work/less_one.map" other_cluster
+expect fail capture-q-taken     capture "$work/q_taken.v" "$work/less_one.map" q_taken
 
 # A tie-high shorted onto a spare's Q keeps it skipped, and the simulation
 # must see its Q leave 0
