@@ -23,3 +23,12 @@ doc/images/sdu_eco2_spares.png: $(ECO1_DIR)/6_final.def $(ECO2_DIR)/6_final.def 
 	    --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	    --output $(ECO2_DIR)/eco2_spares.svg
 	convert $(ECO2_DIR)/eco2_spares.svg -resize 1000x -colors 64 $@
+
+# ---------------------------------------------------------------- run record
+# The leaves that took spare clock pins, with the timing stage's report
+runs/10_eco2_leaves.txt: $(ECO2_DIR)/5_eco.odb
+	{ echo "# Leaves of release 1.2 that took spare clock pins, written by flow/sdu/eco2_timing.tcl"; \
+	  echo "# (make eco2) from the flow's extraction, and copied here by make $@"; \
+	  echo "# at commit $$(git rev-parse --short HEAD). Arrival is the mean clock arrival at the leaf's"; \
+	  echo "# registers in ns (late at slow, early at fast) with its change in ps; slack in ns with its change."; \
+	  echo; cat $(ECO2_DIR)/5_eco2_leaves.rpt; } > $@
