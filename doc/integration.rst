@@ -13,10 +13,12 @@ Sperrylite-SDU is delivered as one hardened block, ``sdu``: a 4:1 strip of
 4,238.88 um by 1,069.74 um to be placed between the CPU cluster (north) and
 the flash array (south). ``make views`` builds every view from the final
 routed database into ``build/sdu/views``. Nothing generated is committed.
-The current release is 1.1, which adds the scan-mode read bypass (ECO 1) to
-release 1.0's routed layout. ``make eco1`` builds its views into
+The current release is 1.2, which adds spare-cell clusters (ECO 2) to the
+routed layout of release 1.1, itself release 1.0 with the scan-mode read
+bypass (ECO 1). ``make eco2`` builds the views of 1.2 into
+``build/sdu_eco2/views``, and ``make eco1`` those of 1.1 into
 ``build/sdu_eco1/views``. The figures in these notes come from the sign-off
-run of release 1.1 (``runs/09_eco1.rst``), which built the views listed
+run of release 1.2 (``runs/10_eco2.rst``), which built the views listed
 below. CORNER and MODE stand for each corner and mode named beside them.
 
 .. table:: Hand-off views
@@ -39,6 +41,9 @@ below. CORNER and MODE stand for each corner and mode named beside them.
    ``sdu_north.pins``        -                          north edge pins, west to east
    ``sdu_south.pins``        -                          south edge pins, west to east
    ``sdu_west.pins``         -                          west edge pins, south to north
+   ``sdu.spares``            -                          spare-cell map (release 1.2): every spare and
+                                                        tie cell with its cluster, master, place and
+                                                        connections
    ========================  =========================  ================================================
 
 Each pin order gives the port, its direction, its layer and its position
@@ -59,6 +64,29 @@ layout by ``make model-check``, as for 1.0. ``scripts/compare_views.py``
 compares the pin orders, the chain description and the LEF pins of the two
 releases, and the run record shows its result.
 
+Release 1.2 changes no function and no port. Its ports, outline, pin
+shapes, pin orders, chain description and port budgets equal release 1.1's,
+so a chip floorplan and the scan patterns of 1.1 hold for 1.2. The GDS, the
+netlist, the parasitics and the timing models changed: 1,311 spare and tie
+cells were added in free sites, 90 leaves of the clock tree each took one
+or two spare flip-flops, and the router moved 224 nets aside. The antenna
+figures of five pins in the LEF changed with the wiring of their nets
+(``chain_resp[27]``, ``chain_resp[81]``, ``chain_resp[82]``,
+``load_data[1]``, ``load_data[88]``); the largest ratio rose from 191.6 to
+192.6.
+
+The spare-cell map ``sdu.spares`` is for a later change in metal only. It
+lists each of the 69 clusters with its 13 spare cells (two inverters, two
+NAND2, two NOR2, an AOI21, an OAI21, a 2-input multiplexer, an exclusive-OR,
+an sg13g2_buf_4 and two sg13g2_sdfrbpq_1 scan flip-flops) and its six ties,
+each with its place and the nets on its pins. Every placed logic cell has a
+spare of each kind within 200 um. A spare gate's inputs sit on tie-lows of
+its own cluster; each cluster keeps one tie-low and one tie-high free. The
+spare flip-flops are clocked from a leaf of clk or pclk, hold their data,
+scan data and scan enable low and their reset active, and stay off the
+chains. A flip-flop taken into use must join a chain, and the chain
+description and test patterns must then be made anew.
+
 2 Clocks
 ========
 
@@ -69,23 +97,26 @@ those arrivals. The chip's trees must be balanced to the block's ports with
 these delays, because the port budgets of section 3 count from the mean
 arrival at the block's port registers.
 
-.. table:: Clock insertion delay and skew (run 09)
+.. table:: Clock insertion delay and skew (run 10)
 
    =====  ==================  =========  ==================  =========
    Clock  Insertion, slow     Skew slow  Insertion, fast     Skew fast
    =====  ==================  =========  ==================  =========
-   clk    1.911 ns            0.248 ns   0.772 ns            0.096 ns
-   pclk   1.962 ns            0.053 ns   0.809 ns            0.024 ns
+   clk    1.914 ns            0.292 ns   0.773 ns            0.096 ns
+   pclk   1.964 ns            0.103 ns   0.810 ns            0.051 ns
    tck    0.814 ns            0.017 ns   0.346 ns            0.011 ns
    =====  ==================  =========  ==================  =========
 
 The SRAMs are clocked ahead of the registers (0.74 ns for clk at slow) to
 serve their read paths; this is inside the block. The figures come from the
-flow's corner reports of the run (``build/sdu_eco1/6_final_CORNER.figures``).
+flow's corner reports of the run (``build/sdu_eco2/6_final_CORNER.figures``)
+and count the spare flip-flops as registers. The spare clock branches of
+release 1.2 raised the clk skew at slow from 0.248 to 0.292 ns and the pclk
+skew from 0.053 to 0.103 ns; the mean insertion moved by 3 ps at most.
 
 In scan test clk and pclk come from one tester edge at 25 MHz. The pclk
 tree carries 9 delay buffers at its root, so that its mean arrival equals
-clk's at slow (1.938 against 1.964 ns in the sign-off figures of run 09).
+clk's at slow (1.940 against 1.966 ns in the sign-off figures of run 10).
 
 3 Port budgets
 ==============
@@ -132,28 +163,28 @@ block draws nothing on TopMetal2. A TopMetal2 line wider than 5 um must keep
 5 um from its neighbour where they run side by side for over 50 um (the
 kit's rule TM2.bR), which applies to the chip's straps over the block too.
 
-.. table:: Supply taps and their VDD currents (run 09)
+.. table:: Supply taps and their VDD currents (run 10)
 
    ====  ==========  ==========  =====================  =====================
    Tap   VDD at x    VSS at x    Current, burst load    Current, MBIST load
    ====  ==========  ==========  =====================  =====================
-   1     454.1 um    431.3 um    10.60 mA               18.88 mA
-   2     1,274.9 um  1,297.7 um  13.27 mA               20.06 mA
-   3     2,141.3 um  2,118.5 um  11.50 mA               10.30 mA
-   4     2,962.1 um  2,984.9 um  12.76 mA               19.45 mA
-   5     3,828.5 um  3,805.7 um  10.60 mA               18.82 mA
+   1     454.1 um    431.3 um    10.78 mA               19.06 mA
+   2     1,274.9 um  1,297.7 um  13.42 mA               20.21 mA
+   3     2,141.3 um  2,118.5 um  11.71 mA               10.51 mA
+   4     2,962.1 um  2,984.9 um  12.90 mA               19.59 mA
+   5     3,828.5 um  3,805.7 um  10.75 mA               18.97 mA
    ====  ==========  ==========  =====================  =====================
 
 Each tap runs the full height of the core (y from 10.7 to 1,062.8 um). The
 currents come from the sign-off IR run of each load, summed over the vias
 below each tap strap by ``scripts/tap_currents.py``. VSS carries the same
-within 0.7 mA a tap. The all-fail burst draws 70.5 mW (58.7 mA) and the
-parallel MBIST A pass 105.0 mW (87.5 mA), the heavier load. The centre tap
+within 0.7 mA a tap. The all-fail burst draws 71.5 mW (59.6 mA) and the
+parallel MBIST A pass 106.0 mW (88.3 mA), the heavier load. The centre tap
 carries less in MBIST, since the centre column holds one macro of thirteen.
 
 The Statement of Work allows 2% of the supply at 1.25 times the heavier
 load, shared between the block and the chip's grid. The block's own drop,
-with ideal supplies at its taps, is 0.158% at the MBIST load and 0.167% at
+with ideal supplies at its taps, is 0.160% at the MBIST load and 0.169% at
 the burst load, each at its own power. At 1.25 times the larger of the two
 that is 0.21% (2.5 mV), so 1.79% of the supply (21.5 mV) is left for the
 chip's grid up to the taps.
@@ -209,3 +240,7 @@ These items were not checked or stay open; the README keeps the full list.
   their written reason.
 - Metal density was not checked by sign-off, and the SRAM macros are the
   kit's black boxes in DRC and LVS.
+- The spare cells of release 1.2 have no function and are not exercised by
+  any test beyond their constant state. A spare flip-flop taken into use is
+  clocked by its leaf, whose new branch adds up to 0.15 ns of late arrival
+  at the slow corner to that leaf's registers (``runs/10_eco2.rst``).

@@ -31,4 +31,5 @@ runs/10_eco2_leaves.txt: $(ECO2_DIR)/5_eco.odb
 	  echo "# (make eco2) from the flow's extraction, and copied here by make $@"; \
 	  echo "# at commit $$(git rev-parse --short HEAD). Arrival is the mean clock arrival at the leaf's"; \
 	  echo "# registers in ns (late at slow, early at fast) with its change in ps; slack in ns with its change."; \
+	  echo "# Sinks are the leaf's clock pins before ECO 2, spares the spare clock pins it took."; \
 	  echo; cat $(ECO2_DIR)/5_eco2_leaves.rpt; } > $@

@@ -27,6 +27,7 @@ that decided something.
    07    de4c8ca   final        +1.488   0      +0.091   0         0      31,670, 58.0%     07_closure
    08    5cd3e24   sign-off     +1.396   0      +0.054   0         0      31,359, 57.9%     08_release
    09    3f22a24   ECO 1        +1.275   0      +0.079   0         0      33,394, 58.6%     09_eco1
+   10    84ff5f9   ECO 2        +1.274   0      +0.078   0         0      34,705, 59.0%     10_eco2
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
@@ -35,4 +36,6 @@ router's congestion report, which the router writes only when an edge is
 short, so the count could come from an earlier run's file (run 07). From run
 07 on it is the router's own final figure in tracks. Run 09 is ECO 1 on run
 08's routed database (release 1.1); its overflow is that of the incremental
-global route of the changed nets.
+global route of the changed nets. Run 10 is ECO 2 on run 09's routed
+database (release 1.2), with no repair; its cells include the 1,311 spare
+and tie cells.
