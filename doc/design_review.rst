@@ -105,16 +105,17 @@ check that covers each.
    ====  ========  ==========================================================  ==========================================================  =========================
    No.   Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  =========================
-   S1    high      A spare flip-flop with its clock pin tied is an             Each spare flip-flop is clocked from an ungated clk or      constrained and clocks
-                   unclocked register to the timer, so the constrained check   pclk leaf net with room (at most 8 sinks). The new sinks    checks of sdu_eco2;
-                   fails in every mode whatever the pin's constant.            are listed in the frozen check's exceptions.                frozen clock_tree item
+   S1    high      A spare flip-flop with its clock pin tied is an unclocked   Each spare flip-flop is clocked from an ungated clk or      constrained and clocks
+                   register to the timer, so the constrained check fails in    pclk leaf net with room (at most 8 sinks). The new sinks    checks of sdu_eco2;
+                   every mode whatever the pin's constant.                     are listed in the frozen check's exceptions.                frozen clock_tree item
    S2    medium    One tie-low and one tie-high for a whole cluster carry 16   Ties carry at most 8 loads: a cluster has five tie-lows     electrical check;
                    or more loads, over the cell library's fanout limit of 8.   (four loaded, one free) and one free tie-high.              ``make spare-check``,
-                                                                                                                           which fails a tie with 9
+                                                                                                                                           which fails a tie with 9
    S3    medium    A spare flip-flop of another master cannot join a chain,    The spare flip-flops are sg13g2_sdfrbpq_1. The scan chain   ``make scan-check`` and
                    and a skip by name would hide a used spare flip-flop left   check and the capture test skip one only when its data,     ``make scan-capture``
                    out of the chains.                                          scan data, scan enable and reset sit on a tie-low of its    with the spare-cell map;
-                                                                               own cluster, and the count skipped must equal the map's.    their fault cases
+                                                                               own cluster and its output drives nothing, and the count    their fault cases
+                                                                               skipped must equal the map's.
    S4    low       CI with both ECO layouts and their frozen and equivalence   The ECO 2 layout runs beside the ECO 1 checks, and the two  CI step times
                    steps in sequence would take about 26 minutes.              configurations' frozen and equivalence runs overlap.
    ====  ========  ==========================================================  ==========================================================  =========================

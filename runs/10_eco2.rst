@@ -2,9 +2,9 @@
 .. 10_eco2.rst  ECO 2 and the sign-off of release 1.2
 .. ============================================================================
 
-=============================================
+================================================
 Run 10: ECO 2, spare cells for metal fixes (1.2)
-=============================================
+================================================
 
 Release 1.1 has no spare cells, so any later change of its logic needs new
 base layers. ECO 2 places clusters of unused gates, ties and scan
@@ -34,17 +34,17 @@ out from among them while they are legalized.
 
 .. table:: Regions and clusters
 
-   ======================================  ========================  ========  =====
-   Region                                  Rectangle (um)            Clusters  Row
-   ======================================  ========================  ========  =====
-   South band, full width                  x 10-4,229, y 8-125       18 x 1    r0
-   TAP band and the four column gaps       5 pieces, y 125-355       1 each    r1
-   Centre column below the channel         x 1,748-2,531, y 427-631  6 x 1     r2
-   Compare channel, full width             x 10-4,229, y 631-745     18 x 1    r3
-   Centre column above the channel         x 1,748-2,531, y 745-1,021  4 x 2   r4, r5
-   North band, full width                  x 10-4,229, y 1,021-1,062  14 x 1   r6
-   Total                                                             69
-   ======================================  ========================  ========  =====
+   =================================  ===============  ===============  ========  =====
+   Region                             x (um)           y (um)           Clusters  Row
+   =================================  ===============  ===============  ========  =====
+   South band, full width             10-4,229         8-125            18 x 1    r0
+   TAP band and the four column gaps  5 pieces         125-355          1 each    r1
+   Centre column below the channel    1,748-2,531      427-631          6 x 1     r2
+   Compare channel, full width        10-4,229         631-745          18 x 1    r3
+   Centre column above the channel    1,748-2,531      745-1,021        4 x 2     r4, r5
+   North band, full width             10-4,229         1,021-1,062      14 x 1    r6
+   Total                                                                69
+   =================================  ===============  ===============  ========  =====
 
 Clusters are named by grid row and column, west to east
 (``spare_c07_r3_nand2_1``). Each holds the same 13 spare cells and 6 ties.
