@@ -259,7 +259,7 @@ with the three sign-off runs side by side.
    MBIST load of all three, power and IR            PASS              about 310 s
    Own checks of release 1.0 (8 steps)              PASS              77 s
    Own checks of release 1.1 (9 steps)              PASS              87 s
-   Own checks of release 1.2 (10 steps)             PASS              72 s
+   Own checks of release 1.2 (9 steps)              PASS              72 s
    Whole run                                        PASS              3,802 s
    ===============================================  ================  =========
 
