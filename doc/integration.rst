@@ -69,7 +69,7 @@ shapes, pin orders, chain description and port budgets equal release 1.1's,
 so a chip floorplan and the scan patterns of 1.1 hold for 1.2. The GDS, the
 netlist, the parasitics and the timing models changed: 1,311 spare and tie
 cells were added in free sites, 90 leaves of the clock tree each took one
-or two spare flip-flops, and the router moved 224 nets aside. The antenna
+or two spare flip-flops, and the router moved 223 nets aside. The antenna
 figures of five pins in the LEF changed with the wiring of their nets
 (``chain_resp[27]``, ``chain_resp[81]``, ``chain_resp[82]``,
 ``load_data[1]``, ``load_data[88]``); the largest ratio rose from 191.6 to
