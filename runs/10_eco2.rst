@@ -283,6 +283,28 @@ comparison printed, after the five pins' antenna lines:
 The largest antenna ratio among the five pins rose from 191.6 to 192.6
 (``chain_resp[82]``, Metal3).
 
+Release run
+-----------
+
+The figures of ``sdu_eco2`` were committed in a791cb4. ``make release`` on a
+clean checkout of 9c06912 rebuilt the three layouts, identical DEF for DEF
+to those above, and ran the sign-off command on all three with
+``--release``, which takes every check and the release bars with nothing
+open and compares the figures with the record:
+
+::
+
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+All three MBIST loads passed power and IR, and all 26 own checks passed,
+among them the scan checks with the rule that an unused spare flip-flop
+also drives nothing (59ed99c). The whole run took 2,187 s: about 560 s of
+layout, 1,043 s for the three sign-off runs side by side (DRC took 1,036 s
+here against 2,725 s in the recorded run, which shared the machine with
+other work), about 320 s for the MBIST loads and 286 s of own checks.
+
 6 Tests of the change
 =====================
 

@@ -15,74 +15,89 @@ store macros in two rows with the compare channel between them, the five log
 macros below, the central logic in the middle column, the chain inputs on the
 north edge and the load, status and APB ports on the south edge.
 
-![Cells added by ECO 1](doc/images/sdu_eco1_cells.png)
-
-Release 1.1 adds the scan-mode read bypass in free sites of that layout: a
-row of multiplexers and exclusive-ORs along the read pins of each macro,
-select buffers, and repair buffers on the write-data and address nets.
+Release 1.1 added the scan-mode read bypass in free sites of that layout,
+and release 1.2 adds 69 clusters of spare cells for changes in metal only
+(`doc/images/sdu_eco1_cells.png`, `doc/images/sdu_eco2_spares.png`).
 
 ## Targets and results
 
-Figures are those of release 1.1, from `make signoff-record` on a clean
-checkout of commit 3f22a24 (sign-off run 09, `runs/09_eco1.rst`), unless
-the row names another source. Release 1.0's figures are in
-`runs/08_release.rst`. Slack is the worst over all four modes (func, shift,
-mbist, tap).
+Figures are those of release 1.2, from `make signoff-record` on a clean
+checkout of commit 84ff5f9 (sign-off run 10, `runs/10_eco2.rst`), unless
+the row names another source. Release 1.1's figures are in
+`runs/09_eco1.rst` and release 1.0's in `runs/08_release.rst`. Slack is the
+worst over all four modes (func, shift, mbist, tap).
 
 | Target (Statement of Work) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns | setup slack +1.292 ns | run 09 |
-| Hold at the fast corner | 0 ns | hold slack +0.091 ns | run 09 |
-| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | run 09 |
-| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 ns) | as SDC | sdc and constrained pass | run 09 |
-| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | run 09, floorplan check |
-| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.1 pins equal to 1.0 | run 09 |
-| Nothing on TopMetal2 | 0 shapes | 0 shapes | TopMetal2 check, run 09 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns | setup slack +1.292 ns | run 10 |
+| Hold at the fast corner | 0 ns | hold slack +0.076 ns | run 10 |
+| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | run 10 |
+| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 ns) | as SDC | sdc and constrained pass | run 10 |
+| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | run 10, floorplan check |
+| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.2 pins equal to 1.1 and 1.0 | run 10 |
+| Nothing on TopMetal2 | 0 shapes | 0 shapes | TopMetal2 check, run 10 |
 | Five supply taps per rail on TopMetal1 | 5 | 5 per rail | floorplan check |
-| Static IR drop, all-fail burst | 1.6% | 0.167% (2.01 mV at 70.5 mW) | run 09 |
-| Static IR drop, parallel MBIST A pass | 1.6% | 0.158% (1.90 mV at 105.0 mW) | run 09 |
-| Size | about 30,000 cells | 25,332 in the reference netlist, 33,394 placed | run 09 |
-| Sustained rate | 2.0 clocks per shift | 2.000 | bench workload, run 09 |
-| Fail records in an all-fail burst | 1.0 per shift | 1.000 | bench workload, run 09 |
-| Latency, chain pin to FIFO | 7 cycles | 7 | bench workload, run 09 |
-| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | bench mbist, run 09 |
-| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0 | scan chain check, run 09 |
-| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | run 09 |
-| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | run 09, CI |
-| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | run 09 |
+| Static IR drop, all-fail burst | 1.6% | 0.169% (2.03 mV at 71.5 mW) | run 10 |
+| Static IR drop, parallel MBIST A pass | 1.6% | 0.160% (1.93 mV at 106.0 mW) | run 10 |
+| Size | about 30,000 cells | 25,332 in the reference netlist, 34,705 placed (897 spare cells and 414 ties among them) | run 10 |
+| Sustained rate | 2.0 clocks per shift | 2.000 | bench workload, run 10 |
+| Fail records in an all-fail burst | 1.0 per shift | 1.000 | bench workload, run 10 |
+| Latency, chain pin to FIFO | 7 cycles | 7 | bench workload, run 10 |
+| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | bench mbist, run 10 |
+| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0; 138 unused spare flip-flops off the chains | scan chain check, run 10 |
+| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | run 10 |
+| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | run 10, CI |
+| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | run 10 |
+| Spare cells for metal-only changes (release 1.2) | each kind within 200 um of every logic cell | 69 clusters, 193.9 um at most | spare-cell check, run 10 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 3a92e36. It is ECO 1 on release 1.0's routed
-database: in scan mode every read port of the 13 SRAM macros returns a
-bypass value formed from that port's own inputs (interface specification,
-section 9.1), so the chains capture no unknown from the macros. Its function is
-otherwise unchanged. The RTL and bench of release 1.0 stay frozen, and the change
-is a pair of patches in `eco/` that make applies to a copy of the tree.
-2,035 cells were added (832 multiplexers, 672 exclusive-ORs, 117 select
-buffers and 414 repair buffers), none was removed, moved or resized, and
-the ports, pin orders, LEF pins, chains and clock tree are those of 1.0
-(`doc/images/sdu_eco1_cells.png`).
+Release 1.2 is commit 9c06912. It is ECO 2 on release 1.1's routed
+database: 69 clusters of spare cells in free sites, so that a later change
+of the logic can be made in metal only. Each cluster holds two inverters,
+two NAND2, two NOR2, an AOI21, an OAI21, a multiplexer, an exclusive-OR, an
+sg13g2_buf_4 and two scan flip-flops of the chains' master, with their
+inputs on ties of their own cluster, and every placed logic cell has a
+spare of each kind within 193.9 um. The spare flip-flops are clocked from
+leaves of clk and pclk and stay off the chains. The function, ports, pin
+shapes, pin orders, chains and port budgets are those of 1.1; 1,311 cells
+were added (897 spare cells, 414 ties), none was removed, moved or resized,
+and the router moved 223 other nets aside (`runs/10_eco2.rst`,
+`doc/images/sdu_eco2_spares.png`). The views gain the spare-cell map
+`sdu.spares`.
 
-It rests on the sign-off run 09 of `make signoff-record` from a clean
-checkout of commit 3f22a24, which gave
-
-    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS sdu_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-
-and on `make release` and `make signoff` from clean checkouts of commit
-3a92e36. The release run gave
+It rests on the sign-off run 10 of `make signoff-record` from a clean
+checkout of commit 84ff5f9, which gave
 
     SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and the sign-off run, which compares both with their records, gave the same
-verdicts. In both runs the MBIST load passed power and IR on both layouts
-and all 17 own checks passed.
+and on `make release` from a clean checkout of commit 9c06912, which
+holds the recorded figures and compares all three with their records. It
+gave
+
+    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+In both runs the MBIST load passed power and IR on all three layouts and
+all 26 own checks passed.
 
 Nothing is pending: `signoff/pending` and `tb/pending` do not exist. The
-views of 1.1 come from `make eco1` (build/sdu_eco1/views), and
+views of 1.2 come from `make eco2` (build/sdu_eco2/views), and
 `doc/integration.rst` says what changed for chip integration.
+
+## Release 1.1
+
+Release 1.1 is commit 3a92e36, signed off by run 09 (`runs/09_eco1.rst`).
+It is ECO 1 on release 1.0's routed database: in scan mode every read port
+of the 13 SRAM macros returns a bypass value formed from that port's own
+inputs (interface specification, section 9.1), so the chains capture no
+unknown from the macros. The RTL and bench of release 1.0 stay frozen, and
+the change is a pair of patches in `eco/` that make applies to a copy of the
+tree. `make` still rebuilds its routed database, which is the start of
+ECO 2, and `make signoff` compares it with its record.
 
 ## Release 1.0
 
@@ -102,8 +117,8 @@ Closed:
 - Specification, interface and review table (`doc/`). The interface
   specification gives the full register map, the TAP and MBIST registers,
   the run length of each MBIST pass, the test sequences and the read bypass
-  of release 1.1. Every review finding, R1 to R8, C1 to C6 and E1 to E5 of
-  ECO 1, is covered by a named bench run or check.
+  of release 1.1. Every review finding, R1 to R8, C1 to C6, E1 to E5 of
+  ECO 1 and S1 to S4 of ECO 2, is covered by a named bench run or check.
 - RTL of every unit at full size, a reference model and a twelve-run
   self-checking testbench, also run from a random register state.
 - Scan enable is timed in the shift mode at 25 MHz and built as a spine with
@@ -118,9 +133,18 @@ Closed:
   each patched wrapper against release 1.0 with scan mode off, in CI.
 - Every stage reads the kit's SRAM views; global routing ends with no
   overflow.
+- ECO 2 as a scripted stage on release 1.1's routed database
+  (`flow/sdu/eco2.tcl`) with its own sign-off configuration
+  (`signoff/sdu_eco2.toml`), a frozen table that keeps the netlist of 1.1
+  with the spare cells excepted, and goals on the added, removed and resized
+  cells and the rerouted nets. The spare-cell check (`make spare-check`)
+  measures reach, ties, clocks and outputs and fails on three faulty
+  layouts (`make spare-check-test`); the scan chain check and the capture
+  test skip a spare flip-flop only by its wiring and count it against the
+  spare-cell map.
 - Flow from RTL to GDS and hand-off views in about five minutes, ECO 1 in
-  two and a half more, with timing models checked against flat timing
-  (`make model-check`).
+  two and a half more and ECO 2 in about four, with timing models checked
+  against flat timing (`make model-check`).
 
 Open:
 
@@ -148,6 +172,17 @@ Open:
 - The timing models cannot carry the reset bounds; the chip times the resets
   from the netlist.
 - Metal density is not checked by the sign-off command.
+- The spare cells have no function, so no test exercises them beyond their
+  constant state. Every leaf of the north band already clocks eight pin
+  registers, so the north clusters' spare flip-flops hang on leaves of the
+  compare channel by branches of up to 812 um, and ten spare flip-flops
+  took leaves whose slack did not cover the usual margin for their branch
+  (`runs/10_eco2.rst`, section 2). A spare flip-flop taken into use arrives
+  on its leaf's clock, and the 62 leaves that lost more than 10 ps are
+  listed in `runs/10_eco2_leaves.txt`.
+- The antenna figures of five pins in the abstract of 1.2 differ from
+  1.1's, since the router moved their nets inside the block; the pin shapes
+  are equal.
 
 ## Layout of the repository
 
@@ -155,11 +190,11 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking top-level testbench |
-| `tests/` | scan shift, capture, four-state reset and timing-model testbenches |
+| `tests/` | scan shift, capture, four-state reset and timing-model testbenches; faulty-input cases of the spare-cell and scan checks |
 | `constraints/` | SDC for the modes func, shift, mbist and tap |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, ECO and view scripts |
-| `mk/` | make includes of the timing model check and of ECO 1 |
-| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description |
+| `mk/` | make includes of the timing model check, ECO 1, ECO 2 and the spare-cell check |
+| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description (also used by ECO 2) |
 | `scripts/` | the project's own checks and the CI and sign-off drivers |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review and integration notes |
@@ -169,13 +204,14 @@ Open:
 ## Building
 
 The design builds from this checkout and the installed tools. `make layout`
-runs synthesis through GDS and the hand-off views of release 1.0, and
+runs synthesis through GDS and the hand-off views of release 1.0,
 `make eco1` applies ECO 1 to that routed database and writes release 1.1's
-GDS and views. `make signoff` rebuilds both and runs the sign-off command on
-`sdu` and `sdu_eco1` with both power loads, comparing each with its record,
-and the project's own checks of both layouts. `make signoff-record` does the
-same and records the figures of `sdu_eco1`, and `make release` takes the
-release bars. The landing test is `make ci` (called by `.ci/run`), which
+GDS and views, and `make eco2` applies ECO 2 to release 1.1's and writes
+release 1.2's with the spare-cell map. `make signoff` rebuilds all three
+and runs the sign-off command on `sdu`, `sdu_eco1` and `sdu_eco2` with both
+power loads, comparing each with its record, and the project's own checks
+of each layout. `make signoff-record` does the same and records the figures
+of `sdu_eco2`, and `make release` takes the release bars. The landing test is `make ci` (called by `.ci/run`), which
 takes about 20 minutes. The sign-off command `signoff` is a tool the project
 needs; only its verdict SIGNOFF PASS signs the design off.
 `tools/README.rst` lists the tools and their versions.
