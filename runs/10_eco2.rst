@@ -91,24 +91,23 @@ of the registers, and so is tck, whose registers are not on the chains.
 Each leaf takes at most two spare pins and stays within the cell library's
 fanout limit of 8.
 
-The first builds took the nearest leaf with room. The first had branches
-of up to 649 um, and in the second, which joined both flip-flops of a
-cluster on one leaf, ``clknet_leaf_24_clk`` took three clusters' branches;
-it carried the design's worst hold path (+0.079 ns), which fell to
-+0.007 ns at the flow's extraction. Later builds held out leaves with less
-than 0.10 ns of hold or 0.20 ns of setup slack. One of them passed a full
-run of the sign-off command on every check but the record (hold +0.076 ns),
-but its spare flip-flops on leaves into the SRAMs and clock gates arrived
-up to 0.6 ns ahead of the registers, and a flat margin let long branches
-onto leaves with little room. From these builds, a branch costs about
-0.2 ps of hold at the fast corner
-and 0.7 ps of setup at the slow corner for each micron, so a leaf now takes
-a branch only where its registers' hold slack covers 0.05 ns plus that loss
-and their setup slack 0.10 ns plus that loss.
-Where no leaf covers its branch, the nearest one with the base room of
-0.05 and 0.10 ns is taken and the shortfall is logged; ten flip-flops of the
-north band and the TAP band were placed so, since every leaf of the north
-band clocks eight pin registers already.
+The first builds took the nearest leaf with room. The first had branches of
+up to 649 um, and in the second, which joined both flip-flops of a cluster
+on one leaf, ``clknet_leaf_24_clk`` took three clusters' branches; it
+carried the design's worst hold path (+0.079 ns), which fell to +0.007 ns
+at the flow's extraction. Later builds held out leaves with less than 0.10
+ns of hold or 0.20 ns of setup slack. One of them passed a full run of the
+sign-off command on every check but the record (hold +0.076 ns), but its
+spare flip-flops on leaves into the SRAMs and clock gates arrived up to 0.6
+ns ahead of the registers, and a flat margin let long branches onto leaves
+with little room. From these builds, a branch costs about 0.2 ps of hold at
+the fast corner and 0.7 ps of setup at the slow corner for each micron, so
+a leaf now takes a branch only where its registers' hold slack covers 0.05
+ns plus that loss and their setup slack 0.10 ns plus that loss. Where no
+leaf covers its branch, the nearest one with the base room of 0.05 and 0.10
+ns is taken and the shortfall is logged; ten flip-flops of the north band
+and the TAP band were placed so, since every leaf of the north band clocks
+eight pin registers already.
 
 .. table:: Spare clock pins
 
