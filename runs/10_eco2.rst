@@ -309,6 +309,11 @@ layout, 1,043 s for the three sign-off runs side by side (DRC took 1,036 s
 here against 2,725 s in the recorded run, which shared the machine with
 other work), about 320 s for the MBIST loads and 286 s of own checks.
 
+``make signoff`` on a clean checkout of 10aaa35 (the same scripts, with the
+documents of this release) compared all three with their records and gave
+the same three verdicts, with all MBIST loads and all 26 own checks
+passing, in 4,448 s.
+
 6 Tests of the change
 =====================
 

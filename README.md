@@ -81,8 +81,10 @@ gave
     SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-In both runs the MBIST load passed power and IR on all three layouts and
-all 26 own checks passed.
+`make signoff` on a clean checkout of commit 10aaa35, which compares all
+three with their records without the release bars, gave the same three
+verdicts. In each run the MBIST load passed power and IR on all three
+layouts and all 26 own checks passed.
 
 Nothing is pending: `signoff/pending` and `tb/pending` do not exist. The
 views of 1.2 come from `make eco2` (build/sdu_eco2/views), and
