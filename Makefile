@@ -13,6 +13,7 @@ include tools/bench.mk
 include mk/model.mk
 include mk/eco1.mk
 include mk/eco2.mk
+include mk/eco3.mk
 include mk/spares.mk
 include tools/equiv.mk
 
