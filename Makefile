@@ -138,13 +138,15 @@ $(BUILD_DIR)/5_route.hash: $(ROUTE_INPUTS) FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash
 	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/5_route.log)
 else
-ROUTE_INPUTS := $(ECO_START) $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(ECO_SCRIPT)
+# An ECO whose script reads more than the start names those files in
+# ECO_MORE_INPUTS and passes them in ECO_ENV
+ROUTE_INPUTS := $(ECO_START) $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(ECO_SCRIPT) $(ECO_MORE_INPUTS)
 
 $(BUILD_DIR)/5_route.hash: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash
-	$(call run_logged,ECO_START=$(ECO_START) $(LAYOUT_CMD) flow/$(DESIGN)/$(ECO_SCRIPT),$(BUILD_DIR)/5_route.log)
+	$(call run_logged,ECO_START=$(ECO_START) $(ECO_ENV) $(LAYOUT_CMD) flow/$(DESIGN)/$(ECO_SCRIPT),$(BUILD_DIR)/5_route.log)
 
 $(BUILD_DIR)/$(DESIGN).scan_chains: $(dir $(ECO_START))$(DESIGN).scan_chains
 	cp $< $@
@@ -162,13 +164,15 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.hash
 	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/$(ECO_ROUNDS),$(BUILD_DIR)/5_eco.log)
 
 # ================================================================ finish
-FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/finish.tcl
+# A metal-only ECO keeps its start's fill and names a finish of its own
+FINISH_SCRIPT ?= finish.tcl
+FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(FINISH_SCRIPT)
 
 $(BUILD_DIR)/6_final.hash: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash
-	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/finish.tcl,$(BUILD_DIR)/6_final.log)
+	$(call run_logged,$(LAYOUT_CMD) flow/$(DESIGN)/$(FINISH_SCRIPT),$(BUILD_DIR)/6_final.log)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(foreach corner,$(CORNERS),$(BUILD_DIR)/6_final_$(corner).spef): \
     $(BUILD_DIR)/6_final.odb
