@@ -38,6 +38,14 @@ esac
 # CAPTURE_SPARES is the spare-cell map of a netlist with spare clusters
 spares=${CAPTURE_SPARES:-}
 [ -z "$spares" ] || [ -s "$spares" ] || fail "no spare-cell map $spares"
+# CAPTURE_IDCODE is the layout's IDCODE in hexadecimal (0x2534_9001), where
+# it is not the bench's own default
+idcode=$(echo "${CAPTURE_IDCODE:-}" | sed 's/^0[xX]//; s/_//g')
+case $idcode in
+    '') ;;
+    *[!0-9a-fA-F]*) fail "CAPTURE_IDCODE is '$CAPTURE_IDCODE', not a hexadecimal value" ;;
+    ?????????*) fail "CAPTURE_IDCODE is '$CAPTURE_IDCODE', wider than 32 bits" ;;
+esac
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -504,9 +512,10 @@ seed=${CAPTURE_SEED:-1}
 start=$(date +%s)
 # shellcheck disable=SC2086
 $CAPTURE_SIM_CMD -f "$work/files.f" +cells="$work/cells.txt" +seed="$seed" +patterns="$patterns" +bypass="$bypass" \
-    > "$work/sim.log" 2>&1
+    ${idcode:+"+idcode=$idcode"} > "$work/sim.log" 2>&1
 status=$?
 echo "scan capture: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
+grep -m 1 'IDCODE reads' "$work/sim.log"
 grep '^pattern [0-9]*: ' "$work/sim.log" | head -100
 sed -n '/^read port /,/^CAPTURE /p' "$work/sim.log" | grep -v '^excluded '
 grep -E '^(load error|disturbed|unknown|mismatch|forced crossing|outside the traced)[ :]' "$work/sim.log" | head -60

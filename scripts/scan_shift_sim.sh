@@ -24,6 +24,15 @@ here=$(cd "$(dirname "$0")/.." && pwd)
 [ -s "$chains" ] || fail "no chain description $chains"
 mkdir -p "$work" || fail "cannot make $work"
 
+# SCAN_IDCODE is the layout's IDCODE in hexadecimal (0x2534_9001), where it
+# is not the bench's own default
+idcode=$(echo "${SCAN_IDCODE:-}" | sed 's/^0[xX]//; s/_//g')
+case $idcode in
+    '') ;;
+    *[!0-9a-fA-F]*) fail "SCAN_IDCODE is '$SCAN_IDCODE', not a hexadecimal value" ;;
+    ?????????*) fail "SCAN_IDCODE is '$SCAN_IDCODE', wider than 32 bits" ;;
+esac
+
 # ---------------------------------------------------------------- chain lengths
 awk '$1 == "chain" { printf "%x\n", $6 }' "$chains" > "$work/lengths.hex"
 count=$(wc -l < "$work/lengths.hex")
@@ -54,9 +63,11 @@ done < "$work/files.f"
 seed=${SCAN_SEED:-1}
 start=$(date +%s)
 # shellcheck disable=SC2086
-$SCAN_SIM_CMD -f "$work/files.f" +lengths="$work/lengths.hex" +seed="$seed" > "$work/sim.log" 2>&1
+$SCAN_SIM_CMD -f "$work/files.f" +lengths="$work/lengths.hex" +seed="$seed" ${idcode:+"+idcode=$idcode"} \
+    > "$work/sim.log" 2>&1
 status=$?
 echo "scan shift: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
+grep -m 1 'IDCODE reads' "$work/sim.log"
 sed -n '/^chain  length/,/^SCAN SHIFT/p' "$work/sim.log"
 grep -E '^chain [0-9]+: ' "$work/sim.log" | head -20
 

@@ -542,6 +542,7 @@ module capture_tb;
     bit          passed;
     string       scope;
     logic [31:0] readback;
+    logic [31:0] expected_idcode;
 
     direction[1] = "clk to pclk";
     direction[2] = "pclk to clk";
@@ -557,6 +558,15 @@ module capture_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+
+    // Expected IDCODE of the layout; the version field changes by release
+    if (!$value$plusargs("idcode=%h", expected_idcode)) begin
+      expected_idcode = IDCODE;
+    end
+    if ($isunknown(expected_idcode)) begin
+      $fatal(1, "+idcode= gives no hexadecimal value");
+    end
+
     if (!$value$plusargs("patterns=%d", patterns)) begin
       patterns = 1;
     end
@@ -597,9 +607,10 @@ module capture_tb;
       tap_step(1'b0, 1'b0, unused);
     end
     tap_data(32, '0, readback);
-    if (readback !== IDCODE) begin
-      $fatal(1, "IDCODE reads %h, expected %h", readback, IDCODE);
+    if (readback !== expected_idcode) begin
+      $fatal(1, "IDCODE reads %h, expected %h", readback, expected_idcode);
     end
+    $display("IDCODE reads %h as expected", readback);
     tap_instruction(IR_SCAN_CTRL);
     tap_data(1, 32'd1, readback);
     tap_data(1, 32'd1, readback);

@@ -124,6 +124,7 @@ module scan_shift_tb;
     int          total_cycles;
     int          failed;
     logic [31:0] readback;
+    logic [31:0] expected_idcode;
 
     chain_resp  = '0;
     chain_shift = 1'b0;
@@ -155,6 +156,14 @@ module scan_shift_tb;
     end
     void'($urandom(seed));
 
+    // Expected IDCODE of the layout; the version field changes by release
+    if (!$value$plusargs("idcode=%h", expected_idcode)) begin
+      expected_idcode = IDCODE;
+    end
+    if ($isunknown(expected_idcode)) begin
+      $fatal(1, "+idcode= gives no hexadecimal value");
+    end
+
     // Each chain is filled with the flush pattern before its output is
     // checked, and every random bit reaches the output before the end
     flush_cycles  = longest + 8;
@@ -184,9 +193,10 @@ module scan_shift_tb;
       tap_step(1'b0, 1'b0, unused);
     end
     tap_data(32, '0, readback);
-    if (readback !== IDCODE) begin
-      $fatal(1, "IDCODE reads %h, expected %h", readback, IDCODE);
+    if (readback !== expected_idcode) begin
+      $fatal(1, "IDCODE reads %h, expected %h", readback, expected_idcode);
     end
+    $display("IDCODE reads %h as expected", readback);
     tap_instruction(IR_SCAN_CTRL);
     tap_data(1, 32'd1, readback);
     tap_data(1, 32'd1, readback);
