@@ -37,3 +37,17 @@ bench-random-state:
 	BENCH_BUILD_CMD='$(BENCH_COMPILED_BUILD)' BENCH_RUN_CMD='$(BENCH_COMPILED_RUN)' BENCH_RANDOM_RUNS='$(BENCH_RANDOM_RUNS)' \
 	    BENCH_RANDOM_SEEDS='$(BENCH_RANDOM_SEEDS)' BENCH_DESIGN='$(BENCH_DESIGN)' sh scripts/bench_random_state.sh $(BENCH_COMPILED_DIR) || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- netlist
+# The bench of BENCH_DESIGN on a final netlist, with the kit's cell models
+# without their timing
+BENCH_NETLIST      ?= $(BUILD_DIR)/6_final.v
+BENCH_NETLIST_DIR  ?= $(BUILD_DIR)/bench_netlist
+BENCH_NETLIST_RUNS ?= tap_regs
+BENCH_NETLIST_CMD   = $(SIM_EXE) sim -nospecify --threads 4 --timescale 1ns/1ps --top sdu_tb
+
+.PHONY: bench-netlist
+
+bench-netlist:
+	BENCH_NETLIST_CMD='$(BENCH_NETLIST_CMD)' BENCH_DESIGN='$(BENCH_DESIGN)' BENCH_NETLIST_RUNS='$(BENCH_NETLIST_RUNS)' \
+	    sh scripts/bench_netlist.sh $(BENCH_NETLIST) $(BENCH_NETLIST_DIR)

@@ -25,6 +25,10 @@ SCAN_SIM_DIR ?= $(SCAN_DIR)/sim
 # unused spare flops may stay off the chains
 SCAN_SPARES  ?=
 
+# Expected IDCODE of the layout in hexadecimal; empty leaves the benches'
+# own 0x1534_9001 of releases 1.0 to 1.2
+SCAN_IDCODE  ?=
+
 # ---------------------------------------------------------------- commands
 SCAN_LAYOUT_CMD = BUILD_DIR=$(SCAN_DIR) THREADS=$(SCAN_THREADS) \
                   $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(SCAN_THREADS)
@@ -64,7 +68,7 @@ scan-check:
 	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl --tolerance $(SCAN_TOLERANCE) $(addprefix --spares ,$(SCAN_SPARES))
 
 scan-sim:
-	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) \
+	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) SCAN_IDCODE=$(SCAN_IDCODE) \
 	    sh scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)
 
 # ---------------------------------------------------------------- capture
@@ -82,10 +86,12 @@ CAPTURE_SIM_CMD   = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top ca
 CAPTURE_BYPASS   ?= 0
 CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_BYPASS)),64,1)
 CAPTURE_SPARES   ?= $(SCAN_SPARES)
+CAPTURE_IDCODE   ?= $(SCAN_IDCODE)
 
 .PHONY: scan-capture
 
 scan-capture:
 	CAPTURE_SIM_CMD="$(CAPTURE_SIM_CMD)" CAPTURE_SEED=$(CAPTURE_SEED) \
 	    CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_BYPASS=$(CAPTURE_BYPASS) CAPTURE_SPARES=$(CAPTURE_SPARES) \
+	    CAPTURE_IDCODE=$(CAPTURE_IDCODE) \
 	    sh scripts/capture_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CAPTURE_DIR)
