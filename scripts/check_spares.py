@@ -14,7 +14,7 @@ sys.dont_write_bytecode = True
 
 from spare_map import (  # noqa: E402
     FLOP_KIND, FLOP_TIED_PINS, KIND_ORDER, SPARE_MIX, TIE_MASTERS, LayoutError, cell_box, net_driver,
-    net_loads, output_pins, read_def, read_lef, signal_pins, spare_cells, unused_flops)
+    net_loads, output_pins, plain, read_changes, read_def, read_lef, signal_pins, spare_cells, unused_flops)
 
 CLOCK_PORTS = ("clk", "pclk", "tck")
 CLOCK_PIN_NAMES = ("CLK", "GATE", "GATE_N", "A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK")
@@ -129,6 +129,7 @@ def chain_cells(path):
 def read_map(path):
     header = {}
     rows = {}
+    functions = {}
     with open(path) as text:
         for number, line in enumerate(text, 1):
             if line.startswith("#"):
@@ -141,13 +142,16 @@ def read_map(path):
             words = line.split()
             if not words:
                 continue
-            if len(words) < 8:
+            marked = "used spare cells" in header
+            if len(words) < (9 if marked else 8):
                 raise LayoutError(f"{path}:{number}: cannot read '{line.strip()}'")
             rows[words[1]] = (words[3], float(words[4]), float(words[5]), words[6])
+            if marked:
+                functions[words[1]] = words[8]
     for key in ("clusters", "spare cells", "tie cells", "unused spare flip-flops"):
         if key not in header:
             raise LayoutError(f"{path}: no '# {key}:' line")
-    return header, rows
+    return header, rows, functions
 
 
 # ---------------------------------------------------------------- design
@@ -161,6 +165,18 @@ class Spares:
         self.clusters = defaultdict(list)
         for name, cell in self.cells.items():
             self.clusters[cell["cluster"]].append(name)
+        # Cells and pins that a change list took, empty for a layout
+        # without one
+        self.taken = {}
+        self.listed = set()
+
+    def take(self, changes):
+        components = {plain(name): name for name in self.layout["components"]}
+        self.taken = {name: function for name, function in changes["spares"].items() if name in self.cells}
+        self.listed = {(components.get(change["inst"], change["inst"]), change["pin"]) for change in changes["pins"]}
+
+    def unused(self, name):
+        return name not in self.taken
 
     def master_name(self, inst):
         return self.layout["components"][inst][0]
@@ -284,8 +300,9 @@ def check_share(spares, report):
                   f"cells, {100.0 * spare_area / logic_area:.2f} % of their area", [])
 
 
-def check_reach(spares, limit, report):
-    title("reach of each kind")
+def logic_bins(spares):
+    """Placed logic cells in small bins, each bin with its middle and half
+    extents."""
     logic = []
     for name, (master_name, location) in spares.layout["components"].items():
         if location is None or name in spares.cells or master_name not in spares.masters:
@@ -293,14 +310,10 @@ def check_reach(spares, limit, report):
         if spares.is_filler(master_name) or spares.is_macro(master_name):
             continue
         logic.append((name, centre(spares.box(name))))
-    if not logic:
-        report.fail("reach", "no placed logic cell")
-        return {}
 
-    # Logic cells in small bins. A bin's distance from its centre to the
-    # nearest spare, plus its half extents, bounds every cell in it, so
-    # only the bins whose bound beats the worst cell found so far are
-    # measured cell by cell.
+    # A bin's distance from its middle to the nearest spare, plus its half
+    # extents, bounds every cell in it, so only the bins whose bound beats
+    # the worst cell found so far are measured cell by cell
     bin_size = 20.0
     bins = defaultdict(list)
     for name, point in logic:
@@ -311,6 +324,15 @@ def check_reach(spares, limit, report):
         ys = [point[1] for _, point in members]
         middle = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
         extents.append((members, (*middle, *middle), (max(xs) - min(xs) + max(ys) - min(ys)) / 2))
+    return extents, logic
+
+
+def check_reach(spares, limit, report):
+    title("reach of each kind")
+    extents, logic = logic_bins(spares)
+    if not logic:
+        report.fail("reach", "no placed logic cell")
+        return {}
 
     problems = []
     figures = {}
@@ -351,6 +373,7 @@ def check_inputs(spares, report):
     layout = spares.layout
     problems = []
     pins = 0
+    reconnected = 0
     for name in sorted(spares.gates):
         cell = spares.cells[name]
         master = spares.master(name)
@@ -358,6 +381,9 @@ def check_inputs(spares, report):
             if master["pins"][pin]["direction"] != "INPUT":
                 continue
             if cell["kind"] == FLOP_KIND and pin == "CLK":
+                continue
+            if (name, pin) in spares.listed:
+                reconnected += 1
                 continue
             pins += 1
             net = layout["pin_net"].get((name, pin))
@@ -369,6 +395,12 @@ def check_inputs(spares, report):
                 problems.append(f"{name}/{pin} on {net} is not driven by a spare tie cell")
             elif spares.cells[driver[0]]["cluster"] != cell["cluster"]:
                 problems.append(f"{name}/{pin} is held by {driver[0]} of another cluster")
+    if spares.taken:
+        print(f"inputs held by ties       {pins}")
+        print(f"inputs of the change list {reconnected}")
+        report.result("inputs", f"{pins} spare inputs outside the change list, each held by a tie cell of its "
+                      f"own cluster", problems)
+        return
     report.result("inputs", f"{pins} spare inputs, each held by a tie cell of its own cluster", problems)
 
 
@@ -394,7 +426,7 @@ def check_ties(spares, clusters, limit, report):
                 largest_tie = name
             if loads > limit:
                 problems.append(f"{name} drives {loads} loads on {net}, over {limit}")
-            if loads == 0:
+            if loads == 0 or name in spares.taken:
                 free[cell["cluster"]].add(cell["kind"])
     for tag in clusters:
         for kind in TIE_MASTERS:
@@ -403,6 +435,14 @@ def check_ties(spares, clusters, limit, report):
     print("loads  tie cells")
     for loads in sorted(histogram):
         print(f"{loads:>5}  {histogram[loads]:>9}")
+    # A tie that the change list took counts as its cluster's free one,
+    # since the change may have needed exactly that tie
+    taken = sorted(name for name in spares.taken if name in spares.ties)
+    if taken:
+        print(f"ties of the change list  {', '.join(taken)}")
+        report.result("ties", f"largest tie load {largest} ({largest_tie}, limit {limit}), every cluster keeps "
+                      f"a free tie-low and tie-high or gave it to the change list ({len(taken)} taken)", problems)
+        return largest
     report.result("ties", f"largest tie load {largest} ({largest_tie}, limit {limit}), every cluster keeps "
                   f"a free tie-low and tie-high", problems)
     return largest
@@ -483,6 +523,8 @@ def check_outputs(spares, report):
     problems = []
     outputs = 0
     for name in sorted(spares.gates):
+        if not spares.unused(name):
+            continue
         for pin in output_pins(spares.master(name)):
             outputs += 1
             net = layout["pin_net"].get((name, pin))
@@ -494,6 +536,9 @@ def check_outputs(spares, report):
                 problems.append(f"{name}/{pin} drives {len(loads)} loads on {net}, first {loads[0][0]}/{loads[0][1]}")
             if net != f"{name}_{pin}":
                 problems.append(f"{name}/{pin} drives {net}, not {name}_{pin}")
+    if spares.taken:
+        report.result("outputs", f"{outputs} outputs of unused spare cells, each alone on its own net", problems)
+        return
     report.result("outputs", f"{outputs} spare outputs, each alone on its own net", problems)
 
 
@@ -513,6 +558,8 @@ def check_scan(spares, chains_path, report):
     # A chain through a spare flip-flop would drive its SCD from a register
     # or a port, or take its Q on to one
     for flop in flops:
+        if not spares.unused(flop):
+            continue
         net = layout["pin_net"].get((flop, "SCD"))
         driver = net_driver(layout, spares.masters, net) if net else None
         if driver and (driver[0] == "PIN" or spares.is_register(driver[0])):
@@ -656,10 +703,227 @@ def check_start(spares, start_path, report):
                   f"all {len(spares.cells)} spare and tie cells are new", problems)
 
 
+def check_start_kept(spares, start, report):
+    title("start design kept")
+    components = spares.layout["components"]
+    problems = []
+    kept = Counter()
+    moved = []
+    for name, (master_name, location) in start["components"].items():
+        final = components.get(name)
+        if final is None:
+            problems.append(f"{name} of the start design is gone")
+        elif final[0] != master_name:
+            problems.append(f"{name} is now a {final[0]}, was a {master_name}")
+        elif (final[1] or ())[:3] != (location or ())[:3]:
+            moved.append(name)
+        elif name in spares.cells:
+            kept["spare and tie cells"] += 1
+        elif spares.is_filler(master_name):
+            kept["fill cells"] += 1
+        else:
+            kept["logic and macros"] += 1
+    for name in moved:
+        problems.append(f"{name} moved or turned")
+    added = sorted(set(components) - set(start["components"]))
+    for name in added:
+        problems.append(f"{name} is not in the start design")
+    for group in ("logic and macros", "spare and tie cells", "fill cells"):
+        print(f"{group + ' kept':<24} {kept[group]:>6}")
+    print(f"{'cells moved':<24} {len(moved):>6}")
+    print(f"{'cells added':<24} {len(added):>6}")
+    report.result("start", f"all {sum(kept.values())} cells of the start design, spare, tie and fill cells "
+                  f"included, keep master, place and orientation, none added", problems)
+
+
+def check_changes(spares, changes, start, report):
+    title("change list")
+    layout = spares.layout
+    problems = []
+    final_components = {plain(name): name for name in layout["components"]}
+    start_components = {plain(name): name for name in start["components"]}
+    start_cells = spare_cells(start)
+
+    final_nets = {plain(name): name for name in layout["nets"]}
+    start_nets = {plain(name): name for name in start["nets"]}
+
+    def net_of(design, inst, pin):
+        net = design["pin_net"].get((inst, pin))
+        return plain(net) if net else "-"
+
+    def members(design, names, net):
+        return {(plain(inst), pin) for inst, pin in design["nets"].get(names.get(net), [])}
+
+    # Spare cells taken: unused in the start
+    for name in changes["spares"]:
+        cell = spares.cells.get(name)
+        if cell is None or cell["cluster"] is None:
+            problems.append(f"{name} is taken by the change list, but is no spare cell of the layout")
+            continue
+        if name not in start_cells:
+            problems.append(f"{name} is not in the start design")
+            continue
+        if name in spares.ties:
+            continue
+        master = spares.master(name)
+        for pin in signal_pins(master):
+            direction = master["pins"][pin]["direction"]
+            net = start["pin_net"].get((name, pin))
+            if direction == "OUTPUT":
+                if net and net_loads(start, net, (name, pin)):
+                    problems.append(f"{name}/{pin} already drives loads in the start design")
+                continue
+            if cell["kind"] == FLOP_KIND and pin == "CLK":
+                continue
+            driver = net_driver(start, spares.masters, net) if net else None
+            tie = start_cells.get(driver[0]) if driver else None
+            if tie is None or tie["kind"] not in TIE_MASTERS or tie["cluster"] != cell["cluster"]:
+                problems.append(f"{name}/{pin} is not on a tie of its own cluster in the start design")
+
+    # Pins: master, net before in the start, net after in the layout
+    moves = defaultdict(lambda: {"off": set(), "on": set()})
+    reconnected = Counter()
+    for change in changes["pins"]:
+        where = f"line {change['line']}, {change['inst']}/{change['pin']}"
+        inst = final_components.get(change["inst"])
+        start_inst = start_components.get(change["inst"])
+        if inst is None or start_inst is None:
+            problems.append(f"{where}: no such instance in the {'layout' if inst is None else 'start design'}")
+            continue
+        master_name = spares.master_name(inst)
+        if master_name != change["master"]:
+            problems.append(f"{where}: a {master_name}, the change list says {change['master']}")
+            continue
+        if change["pin"] not in spares.masters[master_name]["pins"]:
+            problems.append(f"{where}: {master_name} has no pin {change['pin']}")
+            continue
+        if inst in spares.cells and inst not in changes["spares"]:
+            problems.append(f"{where}: a spare cell that the change list does not take")
+        before = net_of(start, start_inst, change["pin"])
+        after = net_of(layout, inst, change["pin"])
+        if before != change["before"]:
+            problems.append(f"{where}: on {before} in the start design, the change list says {change['before']}")
+        if after != change["after"]:
+            problems.append(f"{where}: on {after}, the change list says {change['after']}")
+        moves[change["before"]]["off"].add((change["inst"], change["pin"]))
+        moves[change["after"]]["on"].add((change["inst"], change["pin"]))
+        reconnected[change["inst"]] += 1
+
+    # Every pin of a taken cell that the list leaves alone keeps its net
+    listed = {(change["inst"], change["pin"]) for change in changes["pins"]}
+    nets = set(moves)
+    for name in sorted(spares.taken):
+        if name not in start_cells:
+            continue
+        if name in spares.gates and not reconnected[name]:
+            problems.append(f"{name} is taken, but the change list reconnects none of its pins")
+        for pin in signal_pins(spares.master(name)):
+            before = net_of(start, name, pin)
+            after = net_of(layout, name, pin)
+            nets.update({before, after} - {"-"})
+            if (name, pin) not in listed and after != before:
+                problems.append(f"{name}/{pin} moved from {before} to {after}, which the change list does not say")
+        if name in spares.ties:
+            output = net_of(layout, name, output_pins(spares.master(name))[0])
+            if not moves[output]["on"]:
+                problems.append(f"{name} is taken, but the change list connects nothing to {output}")
+
+    # Nets of the change list: the start's pins, less those moved off, with
+    # those moved on
+    for net in sorted(nets):
+        expected = (members(start, start_nets, net) - moves[net]["off"]) | moves[net]["on"]
+        found = members(layout, final_nets, net)
+        for inst, pin in sorted(found - expected):
+            problems.append(f"{net} holds {inst}/{pin}, which the change list does not connect there")
+        for inst, pin in sorted(expected - found):
+            problems.append(f"{net} lacks {inst}/{pin}")
+
+    print(f"change list          {changes['path']}")
+    print(f"pins reconnected     {len(changes['pins'])}")
+    print(f"nets compared        {len(nets)}")
+    print()
+    print(f"{'instance':<24} {'kind':<6} {'function':<30} {'pins':>4} {'loads':>5}")
+    for name in sorted(spares.taken, key=lambda name: (name in spares.ties, name)):
+        loads = 0
+        for pin in output_pins(spares.master(name)):
+            net = layout["pin_net"].get((name, pin))
+            loads += len(net_loads(layout, net, (name, pin))) if net else 0
+        print(f"{name:<24} {spares.cells[name]['kind']:<6} {spares.taken[name]:<30} {reconnected[name]:>4} {loads:>5}")
+    gates = sum(1 for name in spares.taken if name in spares.gates)
+    report.result("changes", f"{len(changes['pins'])} pins on the nets that the change list gives, "
+                  f"{gates} spare cells and {len(spares.taken) - gates} tie cells taken, "
+                  f"{len(nets)} nets exactly as listed", problems)
+
+
+def check_use(spares):
+    title("use by kind")
+    print(f"{'kind':<7} {'cells':>6} {'used':>5} {'unused':>7}")
+    used = Counter(spares.cells[name]["kind"] for name in spares.taken)
+    cells = Counter(cell["kind"] for cell in spares.cells.values())
+    for kind in KIND_ORDER:
+        print(f"{kind:<7} {cells[kind]:>6} {used[kind]:>5} {cells[kind] - used[kind]:>7}")
+    return used
+
+
+def check_unused_reach(spares, limit):
+    """Largest distance from a logic cell to the nearest unused spare of
+    each kind, with every cell beyond the limit. Listed, never failed."""
+    title("reach of the unused spares")
+    extents, logic = logic_bins(spares)
+    figures = {}
+    places = []
+    print(f"{'kind':<7} {'unused':>6} {'largest_um':>11} {f'over_{limit:g}_um':>11}  farthest logic cell")
+    for kind in KIND_ORDER:
+        points = [(centre(spares.box(name)), name) for name, cell in spares.cells.items()
+                  if cell["kind"] == kind and spares.unused(name) and spares.box(name)]
+        if not points or not logic:
+            figures[kind] = math.inf
+            print(f"{kind:<7} {0:>6} {'none left':>11}")
+            continue
+        grid = Grid(points, 200.0)
+        bounds = []
+        for members, middle, half in extents:
+            distance, _ = grid.nearest(middle, manhattan)
+            bounds.append((distance + half, members))
+        bounds.sort(key=lambda bound: bound[0], reverse=True)
+        worst = -1.0
+        worst_cell = None
+        over = []
+        for upper, members in bounds:
+            if upper <= worst and upper <= limit:
+                break
+            for name, point in members:
+                distance, nearest = grid.nearest(point, manhattan)
+                if distance > worst:
+                    worst = distance
+                    worst_cell = name
+                if distance > limit:
+                    over.append((distance, name, nearest[1], point))
+        figures[kind] = worst
+        places += [(kind, *place) for place in sorted(over, reverse=True)]
+        print(f"{kind:<7} {len(points):>6} {worst:>11.1f} {len(over):>11}  {worst_cell}")
+    if places:
+        print()
+        print(f"Area of the logic cells over {limit:g} um:")
+        print(f"{'kind':<7} {'cells':>6} {'x_low_um':>9} {'x_high_um':>9} {'y_low_um':>9} {'y_high_um':>9}")
+        for kind in KIND_ORDER:
+            points = [place[4] for place in places if place[0] == kind]
+            if points:
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                print(f"{kind:<7} {len(points):>6} {min(xs):>9.1f} {max(xs):>9.1f} {min(ys):>9.1f} {max(ys):>9.1f}")
+        print()
+        print(f"Logic cells over {limit:g} um from an unused spare of the kind (a fact of the layout, no failure):")
+        print(f"{'kind':<7} {'distance_um':>11}  {'logic cell':<48} nearest unused spare")
+        for kind, distance, name, nearest, _ in places:
+            print(f"{kind:<7} {distance:>11.1f}  {name:<48} {nearest}")
+    return figures, places
+
+
 def check_map(spares, map_path, clusters, report):
     title("spare map")
     try:
-        header, rows = read_map(map_path)
+        header, rows, functions = read_map(map_path)
     except (OSError, LayoutError) as error:
         report.fail("map", f"cannot read the spare map: {error}")
         return
@@ -668,9 +932,20 @@ def check_map(spares, map_path, clusters, report):
     expected = {"clusters": len(clusters), "spare cells": len(spares.gates), "tie cells": len(spares.ties),
                 "unused spare flip-flops": unused_flops(layout, spares.cells)}
     problems = []
+    if spares.taken:
+        used_ties = sum(1 for name in spares.taken if name in spares.ties)
+        used_gates = len(spares.taken) - used_ties
+        expected.update({"used spare cells": used_gates, "unused spare cells": len(spares.gates) - used_gates,
+                         "used tie cells": used_ties, "unused tie cells": len(spares.ties) - used_ties})
+        if not functions:
+            problems.append("the map marks no cell with a function, it was made without the change list")
+        for name in sorted(set(functions) & set(spares.cells)):
+            function = spares.taken.get(name, "-")
+            if functions[name] != function:
+                problems.append(f"{name} is marked {functions[name]} in the map, {function} by the change list")
     for key, value in expected.items():
-        if header[key] != value:
-            problems.append(f"'{key}' is {header[key]} in the map, {value} in the DEF")
+        if header.get(key) != value:
+            problems.append(f"'{key}' is {header.get(key)} in the map, {value} in the DEF")
     if len(rows) != len(spares.cells):
         problems.append(f"the map lists {len(rows)} cells, the DEF holds {len(spares.cells)}")
     for name in sorted(set(spares.cells) - set(rows)):
@@ -685,7 +960,7 @@ def check_map(spares, map_path, clusters, report):
             problems.append(f"{name} differs between map and DEF")
     print(f"map                  {map_path}")
     for key, value in expected.items():
-        print(f"{key:<24} {header[key]:>6} in the map, {value:>6} in the DEF")
+        print(f"{key:<24} {str(header.get(key)):>6} in the map, {value:>6} in the DEF")
     report.result("map", f"the map matches the DEF ({len(rows)} cells)", problems)
 
 
@@ -696,6 +971,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain description")
     parser.add_argument("--start", help="DEF of the start release")
     parser.add_argument("--map", help="spare map of the final DEF")
+    parser.add_argument("--changes", help="change list that took spare cells of the start release (needs --start)")
     parser.add_argument("--reach", type=float, default=200.0, help="largest distance to a spare of each kind, um")
     parser.add_argument("--max-tie-loads", type=int, default=8, help="loads on a tie net")
     parser.add_argument("--max-leaf-sinks", type=int, default=8, help="sinks on a leaf net with a spare flip-flop")
@@ -705,12 +981,23 @@ def main():
 
     started = time.time()
     report = Report()
+    changes = None
+    start = None
     try:
+        if options.changes:
+            if not options.start:
+                raise LayoutError("--changes needs --start, the release that the change list was written on")
+            changes = read_changes(options.changes)
         masters = read_lef(options.lef)
         layout = read_def(options.def_path)
         missing = sorted({master for master, _ in layout["components"].values() if master not in masters})
         if missing:
             raise LayoutError(f"no LEF view of {', '.join(missing[:5])}")
+        if changes:
+            try:
+                start = read_def(options.start, sections=("COMPONENTS", "NETS"))
+            except LayoutError as error:
+                raise LayoutError(f"cannot read the start design: {error}")
     except LayoutError as error:
         print(f"FAIL cannot run: {error}")
         print("spare cells: FAIL")
@@ -728,16 +1015,25 @@ def main():
         print("spare cells: FAIL")
         return 1
 
+    if changes:
+        spares.take(changes)
+
     clusters = check_mix(spares, report)
     check_share(spares, report)
     reach = check_reach(spares, options.reach, report)
+    if changes:
+        used = check_use(spares)
+        unused_reach, places = check_unused_reach(spares, options.reach)
+        check_changes(spares, changes, start, report)
     check_inputs(spares, report)
     tie_loads = check_ties(spares, clusters, options.max_tie_loads, report)
     sinks = check_clocks(spares, options.max_leaf_sinks, report)
     check_outputs(spares, report)
     check_scan(spares, options.chains, report)
     port_clearance = check_placement(spares, options.halo, options.port_clearance, report)
-    if options.start:
+    if changes:
+        check_start_kept(spares, start, report)
+    elif options.start:
         check_start(spares, options.start, report)
     else:
         title("start design kept")
@@ -757,7 +1053,27 @@ def main():
     print(f"largest tie load         {tie_loads}")
     print(f"largest leaf             {sinks} sinks")
     print(f"nearest port buffer      {port_clearance:.2f} um")
+    if changes:
+        taken_ties = sum(1 for name in spares.taken if name in spares.ties)
+        taken_kinds = ", ".join(f"{used[kind]} {kind}" for kind in KIND_ORDER if used[kind])
+        print(f"used by the change list  {len(spares.taken) - taken_ties} spare cells, {taken_ties} tie cells "
+              f"({taken_kinds})")
+        print(f"unused reach             " + ", ".join(f"{kind} {unused_reach[kind]:.1f}" for kind in KIND_ORDER))
     print(f"run time                 {time.time() - started:.1f} s")
+    # Reach of the unused spares is reported, never failed: the change list
+    # decides which spares it takes
+    if changes:
+        over = Counter(place[0] for place in places)
+        gone = [kind for kind in KIND_ORDER if unused_reach[kind] == math.inf]
+        if over or gone:
+            counts = [f"{kind} {over[kind]}" for kind in KIND_ORDER if over[kind]]
+            counts += [f"no unused {kind} left" for kind in gone]
+            print(f"unused spare reach: {len(places)} places (logic cell and kind) over {options.reach:g} um from "
+                  f"an unused spare of the kind ({', '.join(counts)}), listed under 'reach of the unused spares', "
+                  f"not a failure")
+        else:
+            print(f"unused spare reach: every logic cell within {options.reach:g} um of an unused spare of each kind "
+                  f"(largest {max(unused_reach.values()):.1f} um)")
     if report.failed:
         print(f"spare cells: FAIL ({', '.join(report.failed)})")
         return 1

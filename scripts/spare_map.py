@@ -191,6 +191,43 @@ def read_def(path, sections=("COMPONENTS", "PINS", "NETS")):
     return layout
 
 
+# ---------------------------------------------------------------- change list
+def plain(name):
+    """A DEF name without its escapes, as a change list writes it."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_changes(path):
+    """Spare cells taken, with their function, and the pins reconnected,
+    each with master and net before and after."""
+    changes = {"path": path, "spares": {}, "pins": []}
+    listed = set()
+    try:
+        text = open(path)
+    except OSError as error:
+        raise LayoutError(f"cannot read the change list {path}: {error.strerror}")
+    with text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "spare" and len(words) == 3:
+                if words[1] in changes["spares"]:
+                    raise LayoutError(f"{path}:{number}: spare {words[1]} is taken twice")
+                changes["spares"][words[1]] = words[2]
+            elif words[0] == "pin" and len(words) == 6:
+                if (words[1], words[2]) in listed:
+                    raise LayoutError(f"{path}:{number}: pin {words[1]}/{words[2]} is listed twice")
+                listed.add((words[1], words[2]))
+                changes["pins"].append({"inst": words[1], "pin": words[2], "master": words[3],
+                                        "before": words[4], "after": words[5], "line": number})
+            else:
+                raise LayoutError(f"{path}:{number}: cannot read '{line.strip()}'")
+    if not changes["spares"] or not changes["pins"]:
+        raise LayoutError(f"{path}: no spare or no pin line")
+    return changes
+
+
 # ---------------------------------------------------------------- geometry
 def cell_box(layout, masters, name):
     """Placed box of a component in um, or None when unplaced."""
@@ -283,13 +320,17 @@ def sort_key(item):
 
 
 # ---------------------------------------------------------------- map
-def build_map(layout, masters):
+def build_map(layout, masters, changes=None):
     cells = spare_cells(layout)
     if not cells:
         raise LayoutError(f"{layout['path']}: no spare cell (no component named spare_*)")
     unnamed = [name for name, cell in cells.items() if cell["cluster"] is None]
     if unnamed:
         raise LayoutError(f"{unnamed[0]} does not follow spare_cXX_rY_<kind>_<n>")
+    taken = changes["spares"] if changes else {}
+    for name in taken:
+        if name not in cells:
+            raise LayoutError(f"{changes['path']} takes {name}, which is no spare cell of {layout['path']}")
 
     dbu = layout["dbu"]
     rows = []
@@ -307,9 +348,11 @@ def build_map(layout, masters):
             connections.append(f"{pin}={net}")
             if master["pins"][pin]["direction"] == "OUTPUT" and net != "-":
                 loads += len(net_loads(layout, net, (name, pin)))
-        rows.append([cell["cluster"], name, cell["kind"], master_name,
-                     f"{location[0] / dbu:.2f}", f"{location[1] / dbu:.2f}", location[2],
-                     str(loads), " ".join(connections)])
+        row = [cell["cluster"], name, cell["kind"], master_name,
+               f"{location[0] / dbu:.2f}", f"{location[1] / dbu:.2f}", location[2], str(loads)]
+        if changes:
+            row.append(taken.get(name, "-"))
+        rows.append(row + [" ".join(connections)])
 
     clusters = {cell["cluster"] for cell in cells.values()}
     ties = sum(1 for cell in cells.values() if is_tie(cell))
@@ -324,6 +367,16 @@ def build_map(layout, masters):
         "# x_um, y_um: lower-left corner; loads: pins on the output nets other than the driver",
     ]
     titles = ["cluster", "instance", "kind", "master", "x_um", "y_um", "orient", "loads", "connections"]
+    if changes:
+        used_ties = sum(1 for name in taken if is_tie(cells[name]))
+        used_gates = len(taken) - used_ties
+        header[3:3] = [f"# changes: {changes['path']}"]
+        header[6:6] = [f"# used spare cells: {used_gates}",
+                       f"# unused spare cells: {len(cells) - ties - used_gates}"]
+        header[9:9] = [f"# used tie cells: {used_ties}",
+                       f"# unused tie cells: {ties - used_ties}"]
+        header.append("# function: what the change list took the cell for, - where it is unused")
+        titles[8:8] = ["function"]
     widths = [max(len(titles[column]), *(len(row[column]) for row in rows)) for column in range(len(titles) - 1)]
     numeric = {4, 5, 7}
 
@@ -341,13 +394,15 @@ def main():
     parser = argparse.ArgumentParser(description="List the spare and tie cells of a final DEF.")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
+    parser.add_argument("--changes", help="change list that took spare cells")
     parser.add_argument("--output", default="-", help="map file, - for standard output")
     options = parser.parse_args()
 
     try:
+        changes = read_changes(options.changes) if options.changes else None
         masters = read_lef(options.lef)
         layout = read_def(options.def_path)
-        text = build_map(layout, masters)
+        text = build_map(layout, masters, changes)
     except LayoutError as error:
         print(f"spare map: {error}", file=sys.stderr)
         return 1

@@ -11,7 +11,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 
-from spare_map import LayoutError, read_def, spare_cells  # noqa: E402
+from spare_map import FLOP_KIND, TIE_MASTERS, LayoutError, plain, read_changes, read_def, spare_cells  # noqa: E402
 
 MOVE_UM = 400.0
 
@@ -21,6 +21,18 @@ def replace_once(text, pattern, replacement, what):
     if count != 1:
         raise LayoutError(f"{what}: found {count} places to edit, expected one")
     return result
+
+
+def move_pin(text, inst, pin, net):
+    """Takes a pin off its net and puts it first on another net, within the
+    NETS section."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    nets = replace_once(text[start:end], rf"\(\s*{re.escape(inst)}\s+{re.escape(pin)}\s*\)\s*", "",
+                        f"free {inst}/{pin}")
+    nets = replace_once(nets, rf"(\n\s*- {re.escape(net)} )", lambda match: f"{match.group(1)}( {inst} {pin} ) ",
+                        f"load {net}")
+    return text[:start] + nets + text[end:]
 
 
 def write(path, text):
@@ -33,9 +45,11 @@ def main():
     parser = argparse.ArgumentParser(description="Derive faulty DEFs from a good spare-cell layout.")
     parser.add_argument("--def", dest="def_path", required=True, help="good final DEF")
     parser.add_argument("--output", required=True, help="folder of the faulty DEFs")
+    parser.add_argument("--changes", help="change list of the layout, for two more faults")
     options = parser.parse_args()
 
     try:
+        changes = read_changes(options.changes) if options.changes else None
         layout = read_def(options.def_path, sections=("COMPONENTS", "NETS"))
         cells = spare_cells(layout)
         if not cells:
@@ -101,10 +115,60 @@ def main():
         write(os.path.join(options.output, "tie_loads.def"), faulty)
         print(f"  {inst}/{pin} moved from {light_net} to {full_net}, which then has "
               f"{len(loads[full][1]) + 1} loads")
+
+        if changes:
+            write_change_faults(layout, cells, changes, text, options.output)
     except (OSError, LayoutError) as error:
         print(f"make_bad: {error}", file=sys.stderr)
         return 1
     return 0
+
+
+def write_change_faults(layout, cells, changes, text, folder):
+    components = {plain(name): name for name in layout["components"]}
+    nets = {plain(name): name for name in layout["nets"]}
+
+    # Miswired: the first pin that the change list puts on a tie goes to
+    # its cluster's tie of the other value, as a wrong version bit would
+    tied = None
+    for change in changes["pins"]:
+        driver = [inst for inst, _ in layout["nets"].get(nets.get(change["after"]), []) if inst in cells]
+        tie = cells.get(driver[0]) if driver else None
+        if tie and tie["kind"] in TIE_MASTERS:
+            tied = (change, tie)
+            break
+    if tied is None:
+        raise LayoutError("the change list puts no pin on a tie")
+    change, tie = tied
+    other = sorted(name for name, cell in cells.items()
+                   if cell["cluster"] == tie["cluster"] and cell["kind"] in TIE_MASTERS and cell["kind"] != tie["kind"])
+    if not other:
+        raise LayoutError(f"cluster {tie['cluster']} has no tie of the other value")
+    output = [net for (inst, _), net in layout["pin_net"].items() if inst == other[0]]
+    inst = components.get(change["inst"], change["inst"])
+    write(os.path.join(folder, "miswired.def"), move_pin(text, inst, change["pin"], output[0]))
+    print(f"  {inst}/{change['pin']} on {output[0]}, the change list says {change['after']}")
+
+    # Untied: an unused spare of a cluster that the change list took from
+    # goes off its tie onto a net of the changed logic that the list does
+    # not name, and never onto a clock net
+    listed_nets = {change["before"] for change in changes["pins"]} | {change["after"] for change in changes["pins"]}
+    used = [name for name in changes["spares"] if name in cells and cells[name]["kind"] not in TIE_MASTERS]
+    if not used:
+        raise LayoutError("the change list takes no spare gate")
+    cluster = cells[used[0]]["cluster"]
+    unused = sorted(name for name, cell in cells.items() if cell["cluster"] == cluster and name not in changes["spares"]
+                    and cell["kind"] not in (*TIE_MASTERS, FLOP_KIND))
+    logic = [components[change["inst"]] for change in changes["pins"]
+             if change["inst"] in components and change["inst"] not in cells]
+    targets = sorted(net for (inst, _), net in layout["pin_net"].items() if logic and inst == logic[0]
+                     and plain(net) not in listed_nets and not net.startswith("clk"))
+    if not unused or not targets:
+        raise LayoutError(f"no unused spare of {cluster} or no net of the changed logic to put it on")
+    tie_nets = {net for (inst, _), net in layout["pin_net"].items() if cells.get(inst, {}).get("kind") in TIE_MASTERS}
+    pin = sorted(pin for (inst, pin), net in layout["pin_net"].items() if inst == unused[0] and net in tie_nets)[0]
+    write(os.path.join(folder, "untied.def"), move_pin(text, unused[0], pin, targets[0]))
+    print(f"  {unused[0]}/{pin} moved off its tie onto {targets[0]}")
 
 
 if __name__ == "__main__":
