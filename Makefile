@@ -14,6 +14,7 @@ include mk/model.mk
 include mk/eco1.mk
 include mk/eco2.mk
 include mk/eco3.mk
+include mk/eco3_reference.mk
 include mk/spares.mk
 include tools/equiv.mk
 

@@ -57,8 +57,22 @@ $(ECO3_SPLICED): $(ECO3_DIR)/5_eco3_patched.def $(ECO3_DIR)/5_eco3_routed.def sc
 
 .PHONY: eco3
 
-eco3: eco2 eco3-src
+ECO3_SPARES = SPARE_DEF=$(ECO3_DIR)/6_final.def SPARE_START=$(ECO2_DIR)/6_final.def SPARE_CHANGES=$(ECO3_CHANGES) \
+              SPARE_MAP=$(ECO3_DIR)/views/$(DESIGN).spares SPARE_TEST_DIR=$(ECO3_DIR)/spare_check_test \
+              SPARE_CHAINS=$(ECO3_DIR)/$(DESIGN).scan_chains
+
+eco3: eco2 eco3-src eco3-reference
 	$(ECO3_MAKE) eco finish views
+	$(MAKE) $(ECO3_SPARES) spare-map
 	python3 scripts/rerouted_nets.py --start $(ECO2_DIR)/6_final.def --eco $(ECO3_DIR)/6_final.def \
 	    > $(ECO3_DIR)/rerouted_nets.txt
 	@head -6 $(ECO3_DIR)/rerouted_nets.txt
+
+# ---------------------------------------------------------------- spare cells
+.PHONY: eco3-spare-check eco3-spare-check-test
+
+eco3-spare-check:
+	$(MAKE) $(ECO3_SPARES) spare-check
+
+eco3-spare-check-test:
+	$(MAKE) $(ECO3_SPARES) spare-check-test
