@@ -17,6 +17,9 @@ SYNTH_VERSION = $(shell $(SYNTH_EXE) --version 2>&1 | head -1)
 # One SRAM wrapper of ECO 1 alone (WRAPPER, WRAPPER_FILE, BUILD_DIR)
 WRAPPER_SYNTH_CMD = $(SYNTH_EXE) tools/synth_wrapper.tcl
 
+# One module alone with its registers kept (MODULE, MODULE_FILES, BUILD_DIR)
+MODULE_SYNTH_CMD  = $(SYNTH_EXE) tools/synth_module.tcl
+
 # ---------------------------------------------------------------- layout
 # LAYOUT_CMD takes the script, LAYOUT_LOG the log that it writes
 LAYOUT_CMD     = BUILD_DIR=$(BUILD_DIR) $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
