@@ -70,7 +70,7 @@ endef
 
 # ================================================================ synthesis
 # An ECO build takes its reference netlist from mk/eco1.mk
-ifeq ($(ECO_START)$(filter $(ECO1_DIR),$(BUILD_DIR)),)
+ifeq ($(ECO_START)$(filter $(ECO1_DIR) $(ECO3_DIR),$(BUILD_DIR)),)
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 
 $(BUILD_DIR)/1_synth.hash: $(SYNTH_INPUTS) FORCE
@@ -242,18 +242,18 @@ ci-flow: place
 	@grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_floorplan.log
 
 # ================================================================ sign-off
-# Release 1.0 from RTL to GDS and views, ECO 1 on its routed database and
-# ECO 2 on ECO 1's, then the sign-off command on all three with both power
-# loads and the project's own checks of each layout
-signoff: layout eco1 eco2
+# Release 1.0 from RTL to GDS and views, ECO 1 on its routed database, ECO 2
+# on ECO 1's and ECO 3 on ECO 2's, then the sign-off command on all four
+# with both power loads and the project's own checks of each layout
+signoff: layout eco1 eco2 eco3
 	bash scripts/run_signoff.sh
 
-# The same, writing the figures of ECO 2 into runs/signoff.csv
-signoff-record: layout eco1 eco2
+# The same, writing the figures of ECO 3 into runs/signoff.csv
+signoff-record: layout eco1 eco2 eco3
 	SIGNOFF_RUN=record bash scripts/run_signoff.sh
 
 # The same with the release bars, on a commit that holds the recorded figures
-release: layout eco1 eco2
+release: layout eco1 eco2 eco3
 	SIGNOFF_RUN=release bash scripts/run_signoff.sh
 
 # Every landing check, with a tally

@@ -90,6 +90,8 @@ step eco1-views python3 scripts/compare_views.py --release build/sdu/views --eco
 # equivalence checks run beside ECO 1's.
 wait $eco2_layout
 step eco2-layout sh -c 'tail -3 build/signoff/ci-eco2-layout.log; [ "$(cat build/signoff/ci-eco2-layout.status)" -eq 0 ]'
+( make eco3 > build/signoff/ci-eco3-layout.log 2>&1; echo $? > build/signoff/ci-eco3-layout.status ) &
+eco3_layout=$!
 signoff_start signoff/sdu_eco2.toml build/signoff/ci-eco2-layout --only frozen,equiv
 eco2="SCAN_DEF=build/sdu_eco2/6_final.def SCAN_NETLIST=build/sdu_eco2/6_final.v SCAN_CHAINS=build/sdu_eco2/sdu.scan_chains SCAN_DIR=build/sdu_eco2/scan SCAN_SPARES=build/sdu_eco2/views/sdu.spares"
 step eco2-spare-cells make spare-check
@@ -98,9 +100,26 @@ step eco2-scan-chains make scan-check $eco2 SCAN_TOLERANCE=20
 step eco2-scan-shift make scan-sim $eco2
 step eco2-scan-capture make scan-capture $eco2 CAPTURE_DIR=build/sdu_eco2/capture CAPTURE_BYPASS=1
 step eco2-views python3 scripts/compare_views.py --release build/sdu_eco1/views --eco build/sdu_eco2/views
+
+# ---------------------------------------------------------------- ECO 3
+# IDCODE version 0x2 from spare cells of release 1.2, in metal only: the
+# stage, its frozen and equivalence checks beside ECO 1's and ECO 2's, the
+# spare-cell check of 1.3, the chains, the IDCODE read with its expected
+# and wrong values and with a version tie moved, the capture test and the
+# views
+wait $eco3_layout
+step eco3-layout sh -c 'tail -3 build/signoff/ci-eco3-layout.log; [ "$(cat build/signoff/ci-eco3-layout.status)" -eq 0 ]'
+signoff_start signoff/sdu_eco3.toml build/signoff/ci-eco3-layout --only frozen,equiv
+eco3="SCAN_DEF=build/sdu_eco3/6_final.def SCAN_NETLIST=build/sdu_eco3/6_final.v SCAN_CHAINS=build/sdu_eco3/sdu.scan_chains SCAN_DIR=build/sdu_eco3/scan SCAN_SPARES=build/sdu_eco3/views/sdu.spares SCAN_IDCODE=0x2534_9001"
+step eco3-spare-cells make eco3-spare-check
+step eco3-scan-chains make scan-check $eco3 SCAN_TOLERANCE=20
+step eco3-idcode sh tests/idcode/idcode_cases.sh build/sdu_eco3/6_final.v build/sdu_eco3/sdu.scan_chains
+step eco3-scan-capture make scan-capture $eco3 CAPTURE_DIR=build/sdu_eco3/capture CAPTURE_BYPASS=1
+step eco3-views python3 scripts/compare_views.py --release build/sdu_eco2/views --eco build/sdu_eco3/views
 wait
 step eco1-frozen signoff_verdict build/signoff/ci-eco1-layout
 step eco2-frozen signoff_verdict build/signoff/ci-eco2-layout
+step eco3-frozen signoff_verdict build/signoff/ci-eco3-layout
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh  Sign-off of releases 1.0, 1.1 and 1.2 with own checks
+# run_signoff.sh  Sign-off of releases 1.0 to 1.3 with own checks
 # ============================================================================
 set -uo pipefail
 
 build=build/sdu
 eco=build/sdu_eco1
 eco2=build/sdu_eco2
+eco3=build/sdu_eco3
 passed=0
 failed=0
 failures=""
@@ -48,14 +49,15 @@ signoff_verdict() {
 mkdir -p build/signoff
 
 # ---------------------------------------------------------------- sign-off command
-# Release 1.0 (sdu) and ECO 1 (sdu_eco1) are compared with their records in
-# runs/signoff.csv. ECO 2 (sdu_eco2) is compared with its own rows, which
-# SIGNOFF_RUN=record writes once. SIGNOFF_RUN=release takes the release bars
-# on all three.
+# Releases 1.0 to 1.2 (sdu, sdu_eco1, sdu_eco2) are compared with their
+# records in runs/signoff.csv. ECO 3 (sdu_eco3) is compared with its own
+# rows, which SIGNOFF_RUN=record writes once. SIGNOFF_RUN=release takes the
+# release bars on all four. At most three runs go side by side, as four at
+# once may exceed the machine's memory in the DRC.
 case ${SIGNOFF_RUN:-signoff} in
-    release) sdu_flags=(--release); eco_flags=(--release); eco2_flags=(--release) ;;
-    record)  sdu_flags=();          eco_flags=();          eco2_flags=(--record) ;;
-    signoff) sdu_flags=();          eco_flags=();          eco2_flags=() ;;
+    release) sdu_flags=(--release); eco_flags=(--release); eco2_flags=(--release); eco3_flags=(--release) ;;
+    record)  sdu_flags=();          eco_flags=();          eco2_flags=();          eco3_flags=(--record) ;;
+    signoff) sdu_flags=();          eco_flags=();          eco2_flags=();          eco3_flags=() ;;
     *) echo "unknown SIGNOFF_RUN ${SIGNOFF_RUN}"; exit 2 ;;
 esac
 
@@ -63,19 +65,24 @@ start=$(date +%s)
 signoff_start signoff/sdu.toml build/signoff/sdu "${sdu_flags[@]}"
 signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1 "${eco_flags[@]}"
 signoff_start signoff/sdu_eco2.toml build/signoff/sdu_eco2 "${eco2_flags[@]}"
+wait -n
+signoff_start signoff/sdu_eco3.toml build/signoff/sdu_eco3 "${eco3_flags[@]}"
 wait
-echo "sign-off runs of sdu, sdu_eco1 and sdu_eco2 side by side: $(( $(date +%s) - start )) s"
+echo "sign-off runs of sdu, sdu_eco1, sdu_eco2 and sdu_eco3, three at a time: $(( $(date +%s) - start )) s"
 step signoff-sdu signoff_verdict build/signoff/sdu PASS
 step signoff-sdu_eco1 signoff_verdict build/signoff/sdu_eco1 PASS
 step signoff-sdu_eco2 signoff_verdict build/signoff/sdu_eco2 PASS
+step signoff-sdu_eco3 signoff_verdict build/signoff/sdu_eco3 PASS
 
 signoff_start signoff/sdu.toml build/signoff/sdu-mbist -D load=mbist --only power,ir
 signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1-mbist -D load=mbist --only power,ir
 signoff_start signoff/sdu_eco2.toml build/signoff/sdu_eco2-mbist -D load=mbist --only power,ir
+signoff_start signoff/sdu_eco3.toml build/signoff/sdu_eco3-mbist -D load=mbist --only power,ir
 wait
 step signoff-sdu-mbist-load signoff_verdict build/signoff/sdu-mbist "PASS|PARTIAL"
 step signoff-sdu_eco1-mbist-load signoff_verdict build/signoff/sdu_eco1-mbist "PASS|PARTIAL"
 step signoff-sdu_eco2-mbist-load signoff_verdict build/signoff/sdu_eco2-mbist "PASS|PARTIAL"
+step signoff-sdu_eco3-mbist-load signoff_verdict build/signoff/sdu_eco3-mbist "PASS|PARTIAL"
 
 # ---------------------------------------------------------------- own checks of release 1.0
 final="SCAN_DEF=$build/6_final.def SCAN_NETLIST=$build/6_final.v SCAN_CHAINS=$build/sdu.scan_chains SCAN_DIR=$build/scan_final"
@@ -111,6 +118,23 @@ step eco2-timing-model make model-check BUILD_DIR=$eco2
 step eco2-views python3 scripts/compare_views.py --release $eco/views --eco $eco2/views
 step eco2-reset-x make reset-x BUILD_DIR=$eco2 RESET_NETLIST=$eco2/6_final.v
 step eco2-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco2/6_final.gds
+
+# ---------------------------------------------------------------- own checks of ECO 3
+final="SCAN_DEF=$eco3/6_final.def SCAN_NETLIST=$eco3/6_final.v SCAN_CHAINS=$eco3/sdu.scan_chains SCAN_DIR=$eco3/scan_final SCAN_SPARES=$eco3/views/sdu.spares SCAN_IDCODE=0x2534_9001"
+step eco3-spare-cells make eco3-spare-check
+step eco3-spare-check-faults make eco3-spare-check-test
+step eco3-scan-chains make scan-check $final SCAN_TOLERANCE=20
+step eco3-scan-shift make scan-sim $final
+step eco3-idcode sh tests/idcode/idcode_cases.sh $eco3/6_final.v $eco3/sdu.scan_chains
+step eco3-scan-capture make scan-capture $final CAPTURE_DIR=$eco3/capture_final CAPTURE_BYPASS=1
+step eco3-bench-netlist make bench-netlist BENCH_DESIGN=eco/eco3/design.json BENCH_NETLIST=$eco3/6_final.v BENCH_NETLIST_DIR=$eco3/bench_netlist
+step eco3-timing-model make model-check BUILD_DIR=$eco3
+step eco3-views python3 scripts/compare_views.py --release $eco2/views --eco $eco3/views
+step eco3-reset-x make reset-x BUILD_DIR=$eco3 RESET_NETLIST=$eco3/6_final.v
+step eco3-bench-random-state make bench-random-state BUILD_DIR=$eco3 BENCH_DESIGN=eco/eco3/design.json
+step eco3-reference-equivalence make eco3-reference-equiv
+step eco3-reference-faults sh tests/eco3_reference/fail_cases.sh $eco/1_synth.v $eco3/tap/sdu_tap.v $eco3/src/rtl/sdu.sv $eco3/reference_fail_cases
+step eco3-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco3/6_final.gds
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
