@@ -119,3 +119,37 @@ check that covers each.
    S4    low       CI with both ECO layouts and their frozen and equivalence   The ECO 2 layout runs beside the ECO 1 checks, and the two  CI step times
                    steps in sequence would take about 26 minutes.              configurations' frozen and equivalence runs overlap.
    ====  ========  ==========================================================  ==========================================================  =========================
+
+4 Findings on ECO 3
+===================
+
+The plan of ECO 3, the metal-only IDCODE revision of release 1.3, was
+reviewed before it was built. Its findings and their fixes are listed below,
+with the check that covers each.
+
+.. table:: Review findings on ECO 3
+
+   ====  ========  ==========================================================  ==========================================================  =========================
+   No.   Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  =========================
+   T1    high      A [frozen] layers list of the layers that the change may    The layers list names the held layers: Via3, Metal4, Via4,  frozen check of sdu_eco3
+                   touch fails the first new wire on Metal2 and leaves Metal5  Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2.          (layer items)
+                   and above uncompared, since every layer named there is
+                   held unchanged.
+   T2    high      On release 1.2's routed database the incremental router     The changed nets are routed in a scratch session from the   frozen check of sdu_eco3;
+                   moves neighbouring nets (a Metal5 jog on a store address    patched DEF in which every other net is special with its    nets_rerouted goal of
+                   net in ECO 2) and takes branches up to TopMetal1, whatever  own shapes, on Metal1 to Metal3 only, and their wiring is   exactly 18
+                   their wire type or dont-touch.                              spliced into the patched DEF.
+   T3    high      ECO 1's make include applies every ``eco/*.patch``, and     ECO 3's patches stay in ``eco/eco3/``, outside that         gatesim and rtl checks of
+                   releases 1.1 and 1.2 take their RTL from that copy, so an   wildcard, and are applied after ECO 1's two patches by      sdu_eco1 and sdu_eco2
+                   ECO 3 patch there puts 0x2534_9001 into both and fails      name in a copy of their own.
+                   their gatesim and rtl checks.
+   T4    high      The scan shift simulation and the capture test compare      Each takes the expected IDCODE of its layout                IDCODE cases
+                   IDCODE with a literal 0x1534_9001 and stop before           (SCAN_IDCODE), with 0x1534_9001 as the default, so the      (``tests/idcode``); scan
+                   shifting, so both fail on release 1.3.                      runs on 1.0 to 1.2 stay as they were.                       shift and capture of each
+                                                                                                                                           release
+   T5    medium    ECO 1's reference script replaces SRAM wrappers only, and   The patched TAP is synthesized alone and replaces the       equiv check of sdu_eco3;
+                   the TAP is flat and unnamed in 1.1's reference. A flat      fan-in cones of the u_tap registers and outputs in a copy   reference proofs and
+                   synthesis of the patched RTL draws the fail-count adders    of 1.1's reference, found by register and port name. The    their fault cases
+                   anew, which equivalence leaves undecided.                   script fails on a cone that leaves the TAP.
+   ====  ========  ==========================================================  ==========================================================  =========================
