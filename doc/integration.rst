@@ -13,13 +13,17 @@ Sperrylite-SDU is delivered as one hardened block, ``sdu``: a 4:1 strip of
 4,238.88 um by 1,069.74 um to be placed between the CPU cluster (north) and
 the flash array (south). ``make views`` builds every view from the final
 routed database into ``build/sdu/views``. Nothing generated is committed.
-The current release is 1.2, which adds spare-cell clusters (ECO 2) to the
-routed layout of release 1.1, itself release 1.0 with the scan-mode read
-bypass (ECO 1). ``make eco2`` builds the views of 1.2 into
+The current release is 1.3, a metal revision of release 1.2 that sets the
+IDCODE version to 0x2 (ECO 3, section 7). Release 1.2 adds spare-cell
+clusters (ECO 2) to the routed layout of release 1.1, itself release 1.0
+with the scan-mode read bypass (ECO 1). ``make eco3`` builds the views of
+1.3 into ``build/sdu_eco3/views``, ``make eco2`` those of 1.2 into
 ``build/sdu_eco2/views``, and ``make eco1`` those of 1.1 into
-``build/sdu_eco1/views``. The figures in these notes come from the sign-off
-run of release 1.2 (``runs/10_eco2.rst``), which built the views listed
-below. CORNER and MODE stand for each corner and mode named beside them.
+``build/sdu_eco1/views``. The figures in sections 2 to 6 come from the
+sign-off run of release 1.2 (``runs/10_eco2.rst``), which built the views
+listed below. Release 1.3 keeps every cell, the clock tree and the power
+grid of 1.2, and section 7 gives what it changes. CORNER and MODE stand for
+each corner and mode named beside them.
 
 .. table:: Hand-off views
 
@@ -41,9 +45,10 @@ below. CORNER and MODE stand for each corner and mode named beside them.
    ``sdu_north.pins``        -                          north edge pins, west to east
    ``sdu_south.pins``        -                          south edge pins, west to east
    ``sdu_west.pins``         -                          west edge pins, south to north
-   ``sdu.spares``            -                          spare-cell map (release 1.2): every spare and
-                                                        tie cell with its cluster, master, place and
-                                                        connections
+   ``sdu.spares``            -                          spare-cell map (from release 1.2): every spare
+                                                        and tie cell with its cluster, master, place,
+                                                        connections and the function that a metal
+                                                        revision took it for
    ========================  =========================  ================================================
 
 Each pin order gives the port, its direction, its layer and its position
@@ -79,9 +84,10 @@ The spare-cell map ``sdu.spares`` is for a later change in metal only. It
 lists each of the 69 clusters with its 13 spare cells (two inverters, two
 NAND2, two NOR2, an AOI21, an OAI21, a 2-input multiplexer, an exclusive-OR,
 an sg13g2_buf_4 and two sg13g2_sdfrbpq_1 scan flip-flops) and its six ties,
-each with its place and the nets on its pins. Every placed logic cell has a
-spare of each kind within 200 um. A spare gate's inputs sit on tie-lows of
-its own cluster; each cluster keeps one tie-low and one tie-high free. The
+each with its place and the nets on its pins. In release 1.2 every placed
+logic cell has a spare of each kind within 200 um (section 7.3 gives where
+1.3 leaves none). A spare gate's inputs sit on tie-lows of its own cluster;
+each cluster keeps one tie-low and one tie-high free. The
 spare flip-flops are clocked from a leaf of clk or pclk, hold their data,
 scan data and scan enable low and their reset active, and stay off the
 chains. A flip-flop taken into use must join a chain, and the chain
@@ -220,7 +226,149 @@ margin are derived from this reaction time (interface specification, section
 underruns, which the counters then show. The DMA and the test controller do
 not see a reset of the block.
 
-7 Not checked and open
+7 Release 1.3
+=============
+
+Release 1.3 is a metal revision of release 1.2 (ECO 3). Its only change of
+function is the version field of IDCODE, which now reads 0x2534_9001
+(interface specification, section 8.3). The change is a list of spare-cell
+connections (``eco/eco3/changes.txt``) applied to 1.2's routed database.
+Five spare cells and four tie cells of 1.2 are connected to the TAP's
+capture logic, and no cell is added, removed, moved or resized. The 18 nets
+of the list were routed anew on Metal1 to Metal3 while every other net was
+held, and ``build/sdu_eco3/rerouted_nets.txt`` finds exactly these 18 nets
+changed and no other net moved. The picture
+``doc/images/sdu_eco3_connections.png`` (``scripts/eco3_picture.py``) shows
+the cells and the new wiring.
+
+7.1 Views and masks
+-------------------
+
+``make eco3`` writes the final database of 1.3 (``build/sdu_eco3/6_final``)
+and builds every view of section 1 from it into ``build/sdu_eco3/views``,
+the spare-cell map included. The ports, the outline, the pin orders, the
+chain description and the LEF pins with their antenna figures equal release
+1.2's (``scripts/compare_views.py``), so a chip floorplan for 1.2 holds for
+1.3. The TAP registers that the change reaches are on no chain. The
+constraints of each mode keep 1.2's budgets, and only the register that the
+clk budgets take as their reference pin differs
+(``g_slice[0].u_slice.fail_hold[1]`` in place of
+``u_store_ctrl.underrun_count_low[9]``), since the views stage picks it
+from the clock arrivals of the new database. The GDS, the netlist, the
+parasitics and the timing models are those of the new database, and
+``make model-check`` compares the models with its flat timing (run 11).
+
+Only the masks of the first three metal layers and their vias differ from
+release 1.2. The layers compare as follows.
+
+.. table:: Masks of release 1.3 against release 1.2
+
+   =================================================  ==============================
+   Layers                                             Release 1.3
+   =================================================  ==============================
+   wells, diffusion, poly, contacts                   unchanged, every cell in its
+                                                      place, fill cells included
+   Metal1, Via1, Metal2, Via2, Metal3                 changed
+   Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1     unchanged
+   TopVia2, TopMetal2                                 unchanged, nothing drawn
+   =================================================  ==============================
+
+Sign-off's frozen check compares the cells, the base layers and every layer
+from Via3 up with release 1.2's final DEF (run 11).
+
+7.2 Version bits
+----------------
+
+The four version bits are the IDCODE shift stages ``u_tap.dr_shift[31:28]``.
+Each register takes its D input from a spare ``sg13g2_mux2_1``. Input A1 of
+the multiplexer carries the register's own next state. Its select S is low
+in Capture-DR with IDCODE selected, and the multiplexer then passes A0,
+which takes the bit's value from one tie cell of the multiplexer's own
+cluster. The capture term (net ``_16492_``) reaches the four selects through
+the spare buffer ``spare_c06_r0_buf4_1``, which drives four loads, so that
+no net passes the fanout limit of 8. The ties and pins of each bit are
+listed below.
+
+.. table:: Version bits of IDCODE in release 1.3
+
+   ===  =====  ===================  ===========================  ===========================
+   Bit  Value  Multiplexer          A0 driven by (cell, pin)     Free tie of the other value
+   ===  =====  ===================  ===========================  ===========================
+   28   0      spare_c04_r0_mux2_1  spare_c04_r0_tielo_5, L_LO   spare_c04_r0_tiehi_1, L_HI
+   29   1      spare_c05_r0_mux2_1  spare_c05_r0_tiehi_1, L_HI   spare_c05_r0_tielo_5, L_LO
+   30   0      spare_c06_r0_mux2_1  spare_c06_r0_tielo_5, L_LO   spare_c06_r0_tiehi_1, L_HI
+   31   0      spare_c07_r0_mux2_1  spare_c07_r0_tielo_5, L_LO   spare_c07_r0_tiehi_1, L_HI
+   ===  =====  ===================  ===========================  ===========================
+
+A later metal revision changes a bit by moving that one A0 connection to the
+free tie of the other value in the same cluster. The free tie is placed 5 to
+21 um from its multiplexer (between cell centres, x and y added), about as
+close as the present one, whose routed net is 5.5 to 19.8 um long. The new
+wire therefore needs Metal1 to Metal3 and their vias only, the five masks
+that 1.3 changed. The tie that is left keeps its place without a load, as
+every free tie does. The revision writes its own change list with the A0
+pin's net before and after.
+``tests/idcode/idcode_cases.sh`` makes this move for bit 28 on a copy of the
+1.3 netlist, and the scan shift simulation on that copy reads 0x3534_9001.
+
+In the ECO stage's own timing (``build/sdu_eco3/5_eco3_paths.rpt``), the
+paths through the taken spares have at least 20.305 ns of setup slack at
+the slow corner and 0.275 ns of hold slack at the fast corner, in the func
+and tap modes. The sign-off figures are in run 11.
+
+7.3 Spare cells
+---------------
+
+The spare-cell map of 1.3 marks each spare and tie cell that the change
+list took with its function, and its header counts 5 used and 892 unused
+spare cells, 4 used and 410 unused tie cells, and 138 unused spare
+flip-flops. The change list takes these cells:
+
+.. table:: Spare and tie cells taken by release 1.3
+
+   ====================  ================  =======  ===========================
+   Cell                  Master            Cluster  Function
+   ====================  ================  =======  ===========================
+   spare_c04_r0_mux2_1   sg13g2_mux2_1     c04_r0   idcode_version_bit_28
+   spare_c05_r0_mux2_1   sg13g2_mux2_1     c05_r0   idcode_version_bit_29
+   spare_c06_r0_mux2_1   sg13g2_mux2_1     c06_r0   idcode_version_bit_30
+   spare_c07_r0_mux2_1   sg13g2_mux2_1     c07_r0   idcode_version_bit_31
+   spare_c06_r0_buf4_1   sg13g2_buf_4      c06_r0   idcode_capture_select
+   spare_c04_r0_tielo_5  sg13g2_tielo      c04_r0   idcode_version_bit_28_value
+   spare_c05_r0_tiehi_1  sg13g2_tiehi      c05_r0   idcode_version_bit_29_value
+   spare_c06_r0_tielo_5  sg13g2_tielo      c06_r0   idcode_version_bit_30_value
+   spare_c07_r0_tielo_5  sg13g2_tielo      c07_r0   idcode_version_bit_31_value
+   ====================  ================  =======  ===========================
+
+Every other spare input stays on a tie of its own cluster. Clusters c04_r0,
+c06_r0 and c07_r0 have given their free tie-low to a version bit and c05_r0
+its free tie-high, so each of the four keeps one free tie, of the other
+value. That tie is where its version bit moves, and a later change must
+leave it free.
+
+The four clusters lie in the south band, so parts of that band now have no
+unused spare of three kinds within 200 um. ``make eco3-spare-check`` lists every logic cell that has no
+unused spare of a kind within 200 um, as a fact of the layout and not a
+failure. The cells lie in the areas below, and the last column gives the
+largest distance from such a cell to the nearest unused spare of its kind.
+
+.. table:: Logic cells with no unused spare of the kind within 200 um (release 1.3)
+
+   ======  ===========  ======================  ===============  ==================
+   Kind    Logic cells  x                       y                Largest distance
+   ======  ===========  ======================  ===============  ==================
+   mux2    2,122        982.6 to 1,849.4 um     9.4 to 122.8 um  588.4 um
+   buf4    515          1,434.2 to 1,610.4 um   9.4 to 122.8 um  285.8 um
+   tiehi   343          1,205.3 to 1,386.0 um   9.4 to 122.8 um  285.3 um
+   ======  ===========  ======================  ===============  ==================
+
+The check counts the free tie-highs of c04_r0, c06_r0 and c07_r0 as
+unused, although they are kept for the version bits. Every other kind still
+has an unused spare within 193.9 um of every placed logic cell. A later
+change in the band that needs a multiplexer must take one from up to
+588.4 um away or build it from other spare gates.
+
+8 Not checked and open
 ======================
 
 These items were not checked or stay open; the README keeps the full list.
@@ -240,7 +388,10 @@ These items were not checked or stay open; the README keeps the full list.
   their written reason.
 - Metal density was not checked by sign-off, and the SRAM macros are the
   kit's black boxes in DRC and LVS.
-- The spare cells of release 1.2 have no function and are not exercised by
-  any test beyond their constant state. A spare flip-flop taken into use is
+- The unused spare cells have no function and are not exercised by any
+  test beyond their constant state. A spare flip-flop taken into use is
   clocked by its leaf, whose new branch adds up to 0.15 ns of late arrival
   at the slow corner to that leaf's registers (``runs/10_eco2.rst``).
+- In release 1.3 the south band between x of about 980 and 1,850 um has no
+  unused multiplexer within 200 um, and parts of it no unused sg13g2_buf_4
+  or tie-high (section 7.3).

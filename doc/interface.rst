@@ -543,7 +543,7 @@ in. The registers behave as follows.
    ============  ======  ======  ==========================  ===========  ==================
    Register      Length  Access  Capture-DR loads            Update-DR    Reset
    ============  ======  ======  ==========================  ===========  ==================
-   IDCODE        32      RO      0x1534_9001                 none         constant
+   IDCODE        32      RO      0x2534_9001 (section 8.3)   none         constant
    SCAN_CTRL     1       RW      the update stage            bit 0        0
    MBIST_CTRL    15      RW      the update stage            bits 14:0    0
    MBIST_STATUS  16      RO      the MBIST controllers'      none         0 after ``rst_n``
@@ -584,26 +584,52 @@ fail flags of macros 8 to 12 keep the earlier run's values.
 8.3 IDCODE
 ----------
 
-IDCODE reads 0x1534_9001 and has these fields:
+IDCODE reads 0x2534_9001 in release 1.3 and has these fields:
 
 .. table:: IDCODE fields
 
    =====  =====================  ======
    Bits   Field                  Value
    =====  =====================  ======
-   31:28  version                0x1
+   31:28  version                0x2
    27:12  part number            0x5349
    11:1   manufacturer identity  0x000
    0      fixed                  1
    =====  =====================  ======
 
+The version field tells revisions of the die apart. Each release reads the
+IDCODE given below.
+
+.. table:: IDCODE of each release
+
+   =======  ===========  =======  ============================================================
+   Release  IDCODE       Version  Change against the release before
+   =======  ===========  =======  ============================================================
+   1.0      0x1534_9001  0x1      first release
+   1.1      0x1534_9001  0x1      every SRAM read port returns a bypass value in scan mode
+                                  (section 9.1)
+   1.2      0x1534_9001  0x1      spare-cell clusters added, no change of function
+   1.3      0x2534_9001  0x2      version field 0x2, set by tie connections in metal, no
+                                  other change of function
+   =======  ===========  =======  ============================================================
+
+Releases 1.0, 1.1 and 1.2 cannot be told apart by IDCODE, because all three
+read 0x1534_9001. Release 1.0 differs from the two later ones only in the
+read data of the macros in scan mode, and 1.1 and 1.2 behave the same at
+every port and register. A test program that reads version 0x1 must
+therefore allow for any of the three.
+
 The value is the constant IDCODE_VALUE of the RTL package ``sdu_pkg``. It is
 not a parameter of the module ``sdu``, and no port or strap sets it, so chip
 integration cannot change it at instantiation. The manufacturer identity 0x000
-is a placeholder and not an assigned JEDEC code. A different version, part
-number or manufacturer identity needs that RTL constant changed, followed by a
-new synthesis and a new layout with its hand-off views. The testbench and the
-scan shift simulation check the value and change with it.
+is a placeholder and not an assigned JEDEC code. From release 1.3 each
+version bit is captured from a tie cell in the layout, so a later metal
+revision can change the version by moving one connection for each bit that
+changes (integration notes, section 7.2). A different part number or
+manufacturer identity needs the RTL constant changed, followed by a new
+synthesis and a new layout with its hand-off views. The testbench, the scan
+shift simulation and the capture test check the value that the layout under
+test must read.
 
 8.4 MBIST status of each macro
 ------------------------------

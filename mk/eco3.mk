@@ -76,3 +76,10 @@ eco3-spare-check:
 
 eco3-spare-check-test:
 	$(MAKE) $(ECO3_SPARES) spare-check-test
+
+# ---------------------------------------------------------------- picture
+# The new connections of release 1.3, for the run record
+doc/images/sdu_eco3_connections.png: $(ECO3_DIR)/6_final.def $(ECO3_CHANGES) scripts/eco3_picture.py
+	python3 scripts/eco3_picture.py --def $(ECO3_DIR)/6_final.def --changes $(ECO3_CHANGES) \
+	    $(addprefix --lef ,$(SPARE_LEFS)) --output $(ECO3_DIR)/eco3_connections.svg
+	convert $(ECO3_DIR)/eco3_connections.svg -colors 64 -depth 8 -strip $@
