@@ -105,8 +105,8 @@ step eco2-views python3 scripts/compare_views.py --release build/sdu_eco1/views 
 # IDCODE version 0x2 from spare cells of release 1.2, in metal only: the
 # stage, its frozen and equivalence checks beside ECO 1's and ECO 2's, the
 # spare-cell check of 1.3, the chains, the IDCODE read with its expected
-# and wrong values and with a version tie moved, the capture test and the
-# views
+# and wrong values and with a version tie moved, and the views. Its capture
+# test runs in make signoff.
 wait $eco3_layout
 step eco3-layout sh -c 'tail -3 build/signoff/ci-eco3-layout.log; [ "$(cat build/signoff/ci-eco3-layout.status)" -eq 0 ]'
 signoff_start signoff/sdu_eco3.toml build/signoff/ci-eco3-layout --only frozen,equiv
@@ -114,7 +114,6 @@ eco3="SCAN_DEF=build/sdu_eco3/6_final.def SCAN_NETLIST=build/sdu_eco3/6_final.v 
 step eco3-spare-cells make eco3-spare-check
 step eco3-scan-chains make scan-check $eco3 SCAN_TOLERANCE=20
 step eco3-idcode sh tests/idcode/idcode_cases.sh build/sdu_eco3/6_final.v build/sdu_eco3/sdu.scan_chains
-step eco3-scan-capture make scan-capture $eco3 CAPTURE_DIR=build/sdu_eco3/capture CAPTURE_BYPASS=1
 step eco3-views python3 scripts/compare_views.py --release build/sdu_eco2/views --eco build/sdu_eco3/views
 wait
 step eco1-frozen signoff_verdict build/signoff/ci-eco1-layout
