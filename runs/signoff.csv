@@ -62,3 +62,24 @@ sdu_eco2,setup_slack_ns,1.29193
 sdu_eco2,synth_cells,25332
 sdu_eco2,timed_endpoints,77762
 sdu_eco2,wire_length_um,3.18948e+06
+sdu_eco3,bench_burst_end_ns,14705.3
+sdu_eco3,bench_burst_start_ns,12005.1
+sdu_eco3,bench_clocks_per_shift,2
+sdu_eco3,bench_mbist_a_end_ns,54123.1
+sdu_eco3,bench_mbist_a_start_ns,11691
+sdu_eco3,bench_mbist_cycles,17458
+sdu_eco3,bench_record_latency_cycles,7
+sdu_eco3,bench_records_per_shift,1
+sdu_eco3,cell_area_um2,671355
+sdu_eco3,core_area_um2,4.44915e+06
+sdu_eco3,die_area_um2,4.5345e+06
+sdu_eco3,excepted_endpoints,14210
+sdu_eco3,exceptions,27
+sdu_eco3,hold_slack_ns,0.075623
+sdu_eco3,max_delays_ns,80.333
+sdu_eco3,period_ns,8.333
+sdu_eco3,power_mw,71.4742
+sdu_eco3,setup_slack_ns,1.29193
+sdu_eco3,synth_cells,25330
+sdu_eco3,timed_endpoints,77762
+sdu_eco3,wire_length_um,3.19253e+06
