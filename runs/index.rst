@@ -28,6 +28,7 @@ that decided something.
    08    5cd3e24   sign-off     +1.396   0      +0.054   0         0      31,359, 57.9%     08_release
    09    3f22a24   ECO 1        +1.275   0      +0.079   0         0      33,394, 58.6%     09_eco1
    10    84ff5f9   ECO 2        +1.274   0      +0.078   0         0      34,705, 59.0%     10_eco2
+   11    d21de13   ECO 3        +1.274   0      +0.078   0         0      34,705, 59.0%     11_eco3
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
@@ -39,3 +40,6 @@ short, so the count could come from an earlier run's file (run 07). From run
 global route of the changed nets. Run 10 is ECO 2 on run 09's routed
 database (release 1.2), with no repair; its cells include the 1,311 spare
 and tie cells.
+Run 11 is ECO 3 on run 10's routed database (release 1.3), a metal-only
+change with no repair; its overflow is that of the global route of the 18
+changed nets with every other net held.
