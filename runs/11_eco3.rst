@@ -212,7 +212,80 @@ about 1 uW at either load. Both figures of 1.2 in this table come from run
 5 Verdicts
 ==========
 
-@VERDICTS@
+The four sign-off runs passed. ``sdu``, ``sdu_eco1`` and ``sdu_eco2`` were
+compared with their records, and ``sdu_eco3`` was recorded. Their last lines
+were:
+
+::
+
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The checks of ``sdu_eco3`` ended as follows (all others of the list passed
+before them):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  frozen       14 of 14 items passed, 191 s
+   PASS  slack        84 of 84 items passed, 289 s
+   PASS  gatesim      24 of 24 items passed, 478 s
+   PASS  clocks       44 of 44 items passed, 482 s
+   PASS  mutants      2 of 2 items passed, 559 s
+   PASS  ir           2 of 2 items passed, 580 s
+   PASS  rtl          7 of 7 items passed, 651 s
+   PASS  lvs          11 of 11 items passed, 720 s
+   PASS  drc          3 of 3 items passed, 2487 s
+   PASS  goals        11 of 11 items passed, 0 s
+
+The mutants check kept the three survivors of earlier releases (FAIL_BITS
+carry, stage 1 of the log reset synchronizer, underrun bit 9), which the
+README lists. The steps of ``make signoff-record`` took these times on 8
+layout threads.
+
+.. table:: Steps of make signoff-record, run 11
+
+   ===============================================  ======================  ===========
+   Step                                             Result                  Time
+   ===============================================  ======================  ===========
+   Releases 1.0 to 1.3, synthesis to views          done                    about 760 s
+   Sign-off of sdu, sdu_eco1 and sdu_eco2 side by   PASS, PASS, PASS, PASS  5,514 s
+   side, then sdu_eco3
+   MBIST load of all four, power and IR             PASS                    about 350 s
+   Own checks of release 1.0 (8 steps)              PASS                    99 s
+   Own checks of release 1.1 (9 steps)              PASS                    122 s
+   Own checks of release 1.2 (9 steps)              PASS                    102 s
+   Own checks of release 1.3 (14 steps)             PASS                    210 s
+   Whole run                                        PASS                    7,155 s
+   ===============================================  ======================  ===========
+
+The sign-off runs were the long step: the DRC's extra rules run on one
+core, and ``sdu_eco3`` started only when the first of the other three had
+ended, since four runs at once come close to the machine's memory. Its DRC
+alone took about 1,770 s. The own checks of release 1.3 are the spare-cell
+check and its five faulty layouts, the scan chain check, the shift
+simulation, the IDCODE cases, the capture test with the bypass (83 s), the
+bench on the netlist with ``tap_regs``, the timing model check, the views
+comparison, the four-state reset simulation, the bench from a random state,
+the reference proofs and their fault cases, and the TopMetal2 check. The
+views comparison printed:
+
+::
+
+   view                  release      eco  changed
+   sdu_north.pins            132      132        0
+   sdu_south.pins            217      217        0
+   sdu_west.pins              39       39        0
+   sdu.scan_chains          6006     6006        0
+   sdu.lef pins              387      387        0
+   sdu.lef antenna           387      387        0
+   VIEW COMPARISON: PASS pin orders, chains and 387 LEF pins equal
+
+The figures of ``sdu_eco3`` were committed in f7449a6. The layouts of this
+run were identical, DEF for DEF, to those of the working tree in which the
+change was built and tried.
 
 6 Tests of the change
 =====================
