@@ -52,6 +52,10 @@ signoff_verdict() {
 step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; do command -v $tool >/dev/null || { echo "missing: $tool"; exit 1; }; done'
 
 # ---------------------------------------------------------------- RTL and bench
+# The patched RTL of ECO 1 is checked in the background meanwhile
+step eco1-sources make eco1-src
+signoff_start signoff/sdu_eco1.toml build/signoff/ci-eco1-function --only design,bench,coverage,mutants
+eco1_function=$!
 step signoff-function signoff_step signoff/sdu.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step bench-random-state make bench-random-state
 
@@ -68,8 +72,8 @@ step signoff-early signoff_step signoff/sdu.toml build/signoff/ci-early --early 
 
 # ---------------------------------------------------------------- ECO 1
 # The patched RTL and bench, and the wrappers against release 1.0
-step eco1-sources make eco1-src
-step eco1-function signoff_step signoff/sdu_eco1.toml build/signoff/ci-eco1-function --only design,bench,coverage,mutants
+wait $eco1_function
+step eco1-function signoff_verdict build/signoff/ci-eco1-function
 step eco1-equivalence make eco1-equiv
 
 # The ECO on release 1.0's routed database, its frozen figures, its
