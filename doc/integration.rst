@@ -256,7 +256,8 @@ clk budgets take as their reference pin differs
 ``u_store_ctrl.underrun_count_low[9]``), since the views stage picks it
 from the clock arrivals of the new database. The GDS, the netlist, the
 parasitics and the timing models are those of the new database, and
-``make model-check`` compares the models with its flat timing (run 11).
+``make model-check`` compares the models with its flat timing and passed
+in run 11.
 
 Only the masks of the first three metal layers and their vias differ from
 release 1.2. The layers compare as follows.
@@ -274,7 +275,7 @@ release 1.2. The layers compare as follows.
    =================================================  ==============================
 
 Sign-off's frozen check compares the cells, the base layers and every layer
-from Via3 up with release 1.2's final DEF (run 11).
+from Via3 up with release 1.2's final DEF and found no change in run 11.
 
 7.2 Version bits
 ----------------
