@@ -287,6 +287,27 @@ The figures of ``sdu_eco3`` were committed in f7449a6. The layouts of this
 run were identical, DEF for DEF, to those of the working tree in which the
 change was built and tried.
 
+Release run
+-----------
+
+``make release`` on a clean checkout of f902205, which holds the recorded
+figures and this record up to here, rebuilt the four layouts, identical DEF
+for DEF to those above, and ran the sign-off command on all four with
+``--release``, which takes every check and the release bars with nothing
+open and compares the figures with the record:
+
+::
+
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+All four MBIST loads passed power and IR, and all 40 own checks passed. The
+whole run took 3,665 s: 1,913 s for the four sign-off runs (the DRC of
+``sdu_eco3`` took 711 s here, against about 1,770 s in the recorded run),
+595 s of own checks, and about 1,160 s of layout and MBIST loads.
+
 6 Tests of the change
 =====================
 

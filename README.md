@@ -57,20 +57,21 @@ mbist, tap).
 
 ## Release 1.3
 
-Release 1.3 is ECO 3, a metal revision of release 1.2: IDCODE reads
-0x2534_9001, and nothing else of the function changes. Each version bit of
-the TAP's IDCODE register now takes its value from one tie connection of a
-spare multiplexer, so a later metal revision changes the version by moving
-one connection for each bit that changes (interface specification, section
-8.3; integration notes, section 7). The change list `eco/eco3/changes.txt`
-reconnects 17 pins: four spare multiplexers, one spare sg13g2_buf_4 and four
-ties of the south band join the TAP's capture logic. No cell was added,
-removed, moved or resized, fill stayed in place, and only the 18 nets of the
-list were routed, on Metal1 to Metal3, with every other net held
-(`runs/11_eco3.rst`, `doc/images/sdu_eco3_connections.png`). The masks that
-change against 1.2 are Metal1, Via1, Metal2, Via2 and Metal3; the base
-layers and Via3 and everything above are those of 1.2. Ports, pin shapes,
-pin orders, chains, port budgets and timing are those of 1.2.
+Release 1.3 is commit f902205. It is ECO 3, a metal revision of release 1.2:
+IDCODE reads 0x2534_9001, and nothing else of the function changes. Each
+version bit of the TAP's IDCODE register now takes its value from one tie
+connection of a spare multiplexer, so a later metal revision changes the
+version by moving one connection for each bit that changes (interface
+specification, section 8.3; integration notes, section 7). The change list
+`eco/eco3/changes.txt` reconnects 17 pins: four spare multiplexers, one
+spare sg13g2_buf_4 and four ties of the south band join the TAP's capture
+logic. No cell was added, removed, moved or resized, fill stayed in place,
+and only the 18 nets of the list were routed, on Metal1 to Metal3, with
+every other net held (`runs/11_eco3.rst`,
+`doc/images/sdu_eco3_connections.png`). The masks that change against 1.2
+are Metal1, Via1, Metal2, Via2 and Metal3; the base layers and Via3 and
+everything above are those of 1.2. Ports, pin shapes, pin orders, chains,
+port budgets and timing are those of 1.2.
 
 It rests on the sign-off run 11 of `make signoff-record` from a clean
 checkout of commit d21de13, which gave
@@ -80,9 +81,17 @@ checkout of commit d21de13, which gave
     SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS sdu_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
 
-with both power loads and all own checks passing. The release run
-(`make release` on the commit that holds the recorded figures) follows in
-`runs/11_eco3.rst`.
+with both power loads and all 40 own checks passing, and on `make release`
+from a clean checkout of commit f902205, which holds the recorded figures of
+`sdu_eco3` and compares all four with their records. It gave
+
+    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+with the MBIST load passing power and IR on all four layouts and all 40 own
+checks passing.
 
 Nothing is pending: `signoff/pending` and `tb/pending` do not exist. The
 views of 1.3 come from `make eco3` (build/sdu_eco3/views).
