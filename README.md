@@ -274,16 +274,17 @@ Open:
 ## Building
 
 The design builds from this checkout and the installed tools. `make layout`
-runs synthesis through GDS and the hand-off views of release 1.0,
-`make eco1` applies ECO 1 to that routed database and writes release 1.1's
-GDS and views, `make eco2` applies ECO 2 to release 1.1's and writes
-release 1.2's with the spare-cell map, and `make eco3` applies ECO 3's
-change list to release 1.2's and writes release 1.3's. `make signoff`
-rebuilds all four and runs the sign-off command on `sdu`, `sdu_eco1`,
-`sdu_eco2` and `sdu_eco3` with both power loads, comparing each with its
-record, and the project's own checks of each layout. `make signoff-record`
-does the same and records the figures of `sdu_eco3`, and `make release`
-takes the release bars. The landing test is `make ci` (called by
-`.ci/run`), which took @CI@ alone on a clean clone. The sign-off command
-`signoff` is a tool the project needs; only its verdict SIGNOFF PASS signs
-the design off. `tools/README.rst` lists the tools and their versions.
+runs synthesis through GDS and the hand-off views of release 1.0, `make
+eco1` applies ECO 1 to that routed database and writes release 1.1's GDS and
+views, `make eco2` applies ECO 2 to release 1.1's and writes release 1.2's
+with the spare-cell map, and `make eco3` applies ECO 3's change list to
+release 1.2's and writes release 1.3's. `make signoff` rebuilds all four and
+runs the sign-off command on `sdu`, `sdu_eco1`, `sdu_eco2` and `sdu_eco3`
+with both power loads, comparing each with its record, and the project's own
+checks of each layout. `make signoff-record` does the same and records the
+figures of `sdu_eco3`, and `make release` takes the release bars. The
+landing test is `make ci` (called by `.ci/run`), which took 1,411 s (23.5
+minutes) alone on a clean clone of 0974808, 32 steps, against the Statement
+of Work's aim of 20 minutes. The sign-off command `signoff` is a tool the
+project needs; only its verdict SIGNOFF PASS signs the design off.
+`tools/README.rst` lists the tools and their versions.
