@@ -250,6 +250,9 @@ Open:
   takes spares from farther away or from the next clusters.
 - The version-bit tie move is tested on a copy of the 1.3 netlist in the
   scan shift simulation, not on a routed layout.
+- CI takes 23.5 minutes alone, over the Statement of Work's aim of 20: it
+  lays out releases 1.0 to 1.3 and runs the frozen and equivalence checks
+  of all three ECOs.
 - The antenna figures of five pins in the abstract of 1.2 differ from
   1.1's, since the router moved their nets inside the block; the pin shapes
   are equal.
