@@ -370,7 +370,13 @@ whole run took 3,665 s: 1,913 s for the four sign-off runs (the DRC of
   net and master, each taken spare unused on its own cluster's ties, no
   net over 8 loads, no cell moved or changed, exactly the 18 listed nets
   with other pins, and the routed database read back from the spliced DEF
-  with the same cells and the same connections.
+  with the same cells and the same connections. Run by hand in the working
+  tree, the stage stops before any change on a change list whose pin names
+  another net than the start (``spare_c04_r0_mux2_1/A1: on
+  spare_c04_r0_tielo_4_L_LO, listed spare_c04_r0_tielo_3_L_LO``) and on the
+  1.3 database, whose taken spares and ties already carry loads (36
+  differences). ``scripts/splice_def_nets.py`` stops on a listed net that
+  the patched DEF lacks and on a routed net that the list leaves out.
 
 7 Not checked
 =============
