@@ -52,11 +52,13 @@ signoff_verdict() {
 step tools sh -c 'for tool in signoff make python3 verilator openroad klayout; do command -v $tool >/dev/null || { echo "missing: $tool"; exit 1; }; done'
 
 # ---------------------------------------------------------------- RTL and bench
-# The patched RTL of ECO 1 is checked in the background meanwhile
+# The RTL checks of release 1.0 and of ECO 1's patched RTL run in the
+# background while the flow runs
 step eco1-sources make eco1-src
+signoff_start signoff/sdu.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants
+rtl_function=$!
 signoff_start signoff/sdu_eco1.toml build/signoff/ci-eco1-function --only design,bench,coverage,mutants
 eco1_function=$!
-step signoff-function signoff_step signoff/sdu.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step bench-random-state make bench-random-state
 
 # ---------------------------------------------------------------- flow
@@ -72,6 +74,8 @@ step signoff-early signoff_step signoff/sdu.toml build/signoff/ci-early --early 
 
 # ---------------------------------------------------------------- ECO 1
 # The patched RTL and bench, and the wrappers against release 1.0
+wait $rtl_function
+step signoff-function signoff_verdict build/signoff/ci-function
 wait $eco1_function
 step eco1-function signoff_verdict build/signoff/ci-eco1-function
 step eco1-equivalence make eco1-equiv
