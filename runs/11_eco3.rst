@@ -393,12 +393,12 @@ whole run took 3,665 s: 1,913 s for the four sign-off runs (the DRC of
 CI
 --
 
-CI (``.ci/run``) on a clean clone of 0974808, alone on the machine, passed
-32 of 32 steps in 1,411 s. The ECO 3 layout runs in the background beside
-the ECO 2 checks, and its frozen and equivalence run beside the ECO 1 and
-ECO 2 runs; the ECO 1 RTL checks run beside release 1.0's. The longest
-steps were the layout of releases 1.0 and 1.1 (506 s), the RTL checks of
-release 1.0 (299 s, with ECO 1's beside them) and the wait for the three
-frozen and equivalence runs at the end (about 230 s). The ECO 3 steps
-themselves took 20 s. A clone of 393beef, before the ECO 1 RTL checks went
-to the background, took 1,508 s.
+CI (``.ci/run``) on a clean clone of 74474a3, alone on the machine, passed
+32 of 32 steps in 1,236 s. The RTL checks of release 1.0 and of ECO 1's
+patched RTL run in the background while the flow runs, the ECO 3 layout
+runs beside the ECO 2 checks, and its frozen and equivalence run beside the
+ECO 1 and ECO 2 runs. The longest steps were the layout of releases 1.0 and
+1.1 (464 s) and the two capture tests of 1.1 and 1.2 (78 s and 80 s); the
+ECO 3 steps themselves took 19 s. Earlier clones took 1,508 s (393beef,
+every check in sequence) and 1,411 s (0974808, the ECO 1 RTL checks in the
+background).
