@@ -54,7 +54,14 @@ set_design_rules -same_polarity
 
 # ---------------------------------------------------------------- design
 read_rtl -top $design {*}$::env(RTL_FILES)
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
+# A speed grade (SDU_GRADE) reads its own mode file, which reads release
+# 1.x's from the folder above
+if {[info exists ::env(SDU_GRADE)] && $::env(SDU_GRADE) ne ""} {
+    set sdc_dir constraints/$::env(SDU_GRADE)
+} else {
+    set sdc_dir constraints
+}
+read_sdc -read_dir $sdc_dir -read_dir constraints -read_dir /opt/signoff $sdc_dir/func.sdc
 
 # Instantiated clock gates (the cell inside each sdu_clock_gate) stay, also
 # those whose enable is constant
