@@ -16,11 +16,15 @@ include mk/eco2.mk
 include mk/eco3.mk
 include mk/eco3_reference.mk
 include mk/spares.mk
+include mk/sdu_150.mk
 include tools/equiv.mk
 
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# A speed grade (SDU_GRADE, mk/sdu_150.mk) adds its own constraint folder
+# and flow settings
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(SDU_GRADE),$(sort $(wildcard constraints/$(SDU_GRADE)/*.sdc)))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
-SETUP     := flow/$(DESIGN)/setup.tcl $(FLOW_LIB)
+GRADE_FILE := $(if $(SDU_GRADE),flow/$(DESIGN)/grades/$(SDU_GRADE).tcl)
+SETUP     := flow/$(DESIGN)/setup.tcl $(FLOW_LIB) $(GRADE_FILE)
 CORNERS   := slow typ fast
 VIEWS_DIR := $(BUILD_DIR)/views
 
@@ -93,7 +97,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 
 # ================================================================ placement
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/place.tcl \
-                flow/$(DESIGN)/scan_stitch.tcl flow/$(DESIGN)/scan_enable.tcl $(RTL_FILES)
+                flow/$(DESIGN)/scan_stitch.tcl flow/$(DESIGN)/scan_enable.tcl flow/$(DESIGN)/spares.tcl $(RTL_FILES)
 
 $(BUILD_DIR)/3_place.hash: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))
@@ -180,7 +184,7 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(foreach corner,$(CORNERS),$(BU
 	@test -f $@
 
 # Each corner is timed in a session of its own, every mode at once
-CORNER_INPUTS := $(BUILD_DIR)/6_final.odb $(FLOW_LIB) $(SDC_FILES)
+CORNER_INPUTS := $(BUILD_DIR)/6_final.odb $(FLOW_LIB) $(GRADE_FILE) $(SDC_FILES)
 
 $(BUILD_DIR)/6_final_%.figures.hash: $(CORNER_INPUTS) $(BUILD_DIR)/6_final_%.spef FORCE
 	$(call stamp,$(CORNER_INPUTS) $(BUILD_DIR)/6_final_$*.spef,$(LAYOUT_CMD) $* $(LAYOUT_VERSION))
@@ -202,7 +206,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.hash
 # ================================================================ hand-off views
 # One session a corner. The slow one also writes the abstract, the netlist,
 # the chain description, the constraints and the pin orders.
-VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/$(DESIGN).scan_chains $(FLOW_LIB) $(SDC_FILES) flow/$(DESIGN)/views.tcl
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/$(DESIGN).scan_chains $(FLOW_LIB) $(GRADE_FILE) $(SDC_FILES) flow/$(DESIGN)/views.tcl
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib.hash: $(VIEWS_INPUTS) $(BUILD_DIR)/6_final_%.spef FORCE
 	$(call stamp,$(VIEWS_INPUTS) $(BUILD_DIR)/6_final_$*.spef,$(LAYOUT_CMD) $* $(LAYOUT_VERSION))

@@ -2,15 +2,21 @@
 # clocks.sdc  Clocks, uncertainty, derates and port electrical settings
 # ============================================================================
 
-# The mode file sets sdu_mode before sourcing this file
+# The mode file sets sdu_mode before sourcing this file. A speed grade's
+# mode files (constraints/GRADE/) set grade_clk_period and the grade's other
+# figures first; without them the figures are those of release 1.x at 120 MHz.
+if {![info exists grade_clk_period]} {
+    set grade_clk_period       8.333
+    set grade_clk_setup_margin 0.25
+}
 if {$sdu_mode eq "shift"} {
     set clk_period        40.0
     set clk_setup_margin  1.2
     set pclk_period       40.0
     set pclk_setup_margin 1.2
 } else {
-    set clk_period        8.333
-    set clk_setup_margin  0.25
+    set clk_period        $grade_clk_period
+    set clk_setup_margin  $grade_clk_setup_margin
     set pclk_period       20.0
     set pclk_setup_margin 0.6
 }

@@ -37,3 +37,14 @@ if {$sdu_mode ne "shift"} {
     # Synchronized crossing, no hold relation
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
+
+# ---------------------------------------------------------------- scan mode
+# A speed grade may bound the scan-mode spine, from the TAP's scan mode
+# register to the clk domain's reset and bypass pins, by the time that the
+# scan test sequence leaves between the write of scan mode and the first
+# clk edge that uses it (grade_scan_mode_bound; interface specification,
+# section 10.2). Release 1.x keeps it under the tck to clk bound above.
+if {[info exists grade_scan_mode_bound] && $sdu_mode eq "tap"} {
+    source [file join [file dirname [info script]] test_controls.sdc]
+    set_max_delay $grade_scan_mode_bound -ignore_clock_latency -from $scan_mode_pins -to [get_clocks clk]
+}

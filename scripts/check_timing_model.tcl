@@ -69,7 +69,7 @@ if {$step eq "flat"} {
     read_db $build_dir/6_final.odb
     set ::clock_tree_built 1
     read_spef $build_dir/6_final_$corner.spef
-    read_sdc constraints/$mode.sdc
+    read_sdc [mode_sdc $mode]
 
     # ---------------------------------------------------------------- port slacks
     # The model cannot give the credit for the clock path that a launching

@@ -11,6 +11,7 @@ set macros    {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set corner    $::env(SDU_CORNER)
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] grade.tcl]
 
 set cell_corner  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]

@@ -28,7 +28,7 @@ proc scene_of {mode corner} {
 
 proc read_mode_constraints {} {
     foreach mode $::active_modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode [mode_sdc $mode]
     }
 }
 

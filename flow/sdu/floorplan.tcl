@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

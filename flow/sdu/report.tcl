@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode  $::env(SDU_MODE)
 set stage $::env(SDU_STAGE)
 read_db $build_dir/$stage.odb
-read_sdc constraints/$mode.sdc
+read_sdc [mode_sdc $mode]
 apply_design_settings
 estimate_parasitics -placement
 

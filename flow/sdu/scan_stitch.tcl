@@ -12,7 +12,7 @@ if {$scan_alone} {
         set_thread_count $::env(THREADS)
     }
     read_db $build_dir/3_place.odb
-    read_sdc constraints/func.sdc
+    read_sdc [mode_sdc func]
     apply_design_settings
     set scan_block [ord::get_db_block]
 }

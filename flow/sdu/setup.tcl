@@ -9,6 +9,7 @@ set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "buil
 set macros     {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 source [file join [file dirname [info script]] .. lib kit.tcl]
+source [file join [file dirname [info script]] .. lib grade.tcl]
 
 proc view {folder file} {
     kit_view $folder $file

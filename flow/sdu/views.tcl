@@ -32,7 +32,7 @@ if {$corner eq "slow"} {
     # Constraints of every mode for chip integration, with the reference
     # registers of the port budgets as sign-off finds them at this corner
     foreach mode {func shift mbist tap} {
-        read_mode $mode constraints/$mode.sdc
+        read_mode $mode [mode_sdc $mode]
         write_sdc -mode $mode -no_timestamp $views_dir/${design}_$mode.sdc
     }
 
@@ -193,16 +193,20 @@ if {$corner eq "slow"} {
 set model_sdc $build_dir/views_sdc_$corner
 file delete -force $model_sdc
 file mkdir $model_sdc
-foreach path [glob constraints/*.sdc] {
+# A speed grade's mode files keep their folder below the copy, since they
+# read release 1.x's files from the folder above.
+foreach path [glob constraints/*.sdc {*}[expr {$grade ne "" ? [glob $sdc_dir/*.sdc] : ""}]] {
     set channel [open $path]
     set text [read $channel]
     close $channel
     set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
-    set channel [open $model_sdc/[file tail $path] w]
+    set copy [file join $model_sdc [string range $path [string length constraints/] end]]
+    file mkdir [file dirname $copy]
+    set channel [open $copy w]
     puts -nonewline $channel [join $kept \n]
     close $channel
 }
-read_mode model $model_sdc/func.sdc
+read_mode model [file join $model_sdc [string range [mode_sdc func] [string length constraints/] end]]
 set_scene model
 unset_case_analysis [get_ports scan_en]
 write_timing_model -scene model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
