@@ -46,5 +46,6 @@ if {$sdu_mode ne "shift"} {
 # section 10.2). Release 1.x keeps it under the tck to clk bound above.
 if {[info exists grade_scan_mode_bound] && $sdu_mode eq "tap"} {
     source [file join [file dirname [info script]] test_controls.sdc]
-    set_max_delay $grade_scan_mode_bound -ignore_clock_latency -from $scan_mode_pins -to [get_clocks clk]
+    set_max_delay $grade_scan_mode_bound -ignore_clock_latency -from [get_cells -of_objects $scan_mode_pins] \
+        -to [get_clocks clk]
 }
