@@ -10,6 +10,10 @@ direction, use, layers and shapes. Obstructions may differ. The antenna
 figures of a pin follow the wiring inside the block, which an ECO may move:
 pins whose figures changed are listed with the larger of each figure, and
 do not fail the comparison.
+
+With --pins-only, for a macro laid out anew in the same place (the 150 MHz
+grade against release 1.3), the chain descriptions are left out, since each
+layout has its own, and changed antenna figures are only counted.
 """
 
 import argparse
@@ -53,12 +57,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, type=Path, help="views of the start release")
     parser.add_argument("--eco", required=True, type=Path, help="views of the ECO")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="pin orders and LEF pins only, for a layout of its own in the same place")
     args = parser.parse_args()
 
     failures = []
     rows = []
     try:
-        for name in PIN_ORDERS + ["sdu.scan_chains"]:
+        for name in PIN_ORDERS + ([] if args.pins_only else ["sdu.scan_chains"]):
             before = read_text(args.release / name).splitlines()
             after = read_text(args.eco / name).splitlines()
             changed = sum(1 for a, b in zip(before, after) if a != b) + abs(len(before) - len(after))
@@ -78,7 +84,7 @@ def main():
             failures.append(f"sdu.lef: {len(changed)} pins differ, first {changed[:5]}")
         antenna = sorted(name for name in names if name not in changed and pins_before[name][1] != pins_after[name][1])
         rows.append(("sdu.lef antenna", len(pins_before), len(pins_after), len(antenna)))
-        for name in antenna:
+        for name in [] if args.pins_only else antenna:
             print(f"antenna figures of {name}:")
             for before, after in zip(pins_before[name][1], pins_after[name][1]):
                 if before != after:
@@ -97,7 +103,7 @@ def main():
             print(f"  {failure}")
         print("VIEW COMPARISON: FAIL")
         return 1
-    print(f"VIEW COMPARISON: PASS pin orders, chains and {len(pins_after)} LEF pins equal"
+    print(f"VIEW COMPARISON: PASS pin orders, {'' if args.pins_only else 'chains and '}{len(pins_after)} LEF pins equal"
           + (f", antenna figures changed on {len(antenna)} pins" if antenna else ""))
     return 0
 

@@ -21,7 +21,7 @@ foreach mode $modes {
     read_sdc -mode $mode $empty_sdc
     define_scene $mode -mode $mode -liberty $libraries
     read_spef -corner $mode $build_dir/${stage}_$corner.spef
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [mode_sdc $mode]
 }
 
 # ---------------------------------------------------------------- modes
@@ -114,6 +114,16 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 dict set figures clock_pin_slew_max $slowest
+
+# ---------------------------------------------------------------- macro lead
+# A grade with a designed SRAM clock lead reports it for every read register
+if {[grade_setting macro_lead 0] > 0} {
+    source [file join [file dirname [info script]] macro_lead.tcl]
+    set lead_rows [macro_leads [macro_read_registers] func]
+    write_macro_leads $lead_rows $build_dir/${stage}_${corner}_macro_lead.rpt
+    dict set figures macro_lead_least [tcl::mathfunc::min {*}[dict values [least_leads $lead_rows]]]
+    dict set figures macro_lead_registers [llength $lead_rows]
+}
 
 # ---------------------------------------------------------------- scan enable
 set_scene shift

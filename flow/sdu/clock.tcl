@@ -20,6 +20,20 @@ apply_design_settings
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8
 
+# ---------------------------------------------------------------- macro lead
+# A grade may set a least lead of each SRAM's clock over every one of its
+# read registers at the slow corner. Clock buffers behind each read clock
+# gate delay that macro's read registers until the lead is reached; the
+# registers' report gives every read register's lead.
+set macro_lead_target [grade_setting macro_lead 0]
+set lead_buffers 0
+if {$macro_lead_target > 0} {
+    source [file join [file dirname [info script]] .. lib macro_lead.tcl]
+    lassign [build_macro_lead $macro_lead_target slow sg13g2_buf_4] lead_buffers lead_rows
+    write_macro_leads $lead_rows $build_dir/4_cts_macro_lead_built.rpt
+    puts "macro lead: [keep_read_inputs [macro_read_registers]] read register D nets kept from repair"
+}
+
 # ---------------------------------------------------------------- pclk alignment
 # In scan shift clk and pclk come from one tester edge and are timed as one
 # pair. The pclk tree is much shallower than the clk tree, so buffers at its
@@ -53,11 +67,17 @@ read_mode_constraints
 # Hold gets 0.1 ns in hand for what extraction takes later, most of it at the
 # SRAM inputs, whose hold time at the slow corner is 0.87 ns.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[grade_setting repair_design_args {}]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
+
+if {$macro_lead_target > 0} {
+    estimate_parasitics -placement
+    write_macro_leads [macro_leads [macro_read_registers] slow] $build_dir/4_cts_macro_lead_slow.rpt
+    write_macro_leads [macro_leads [macro_read_registers] fast] $build_dir/4_cts_macro_lead_fast.rpt
+}
 
 write_db  $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def
@@ -65,4 +85,8 @@ write_def $build_dir/4_cts.def
 # ---------------------------------------------------------------- figures
 estimate_parasitics -placement
 report_clock_skew -digits 3
-write_figures 4_cts [dict create pclk_delay_buffers $added]
+set extra [dict create pclk_delay_buffers $added]
+if {$macro_lead_target > 0} {
+    dict set extra macro_lead_buffers $lead_buffers
+}
+write_figures 4_cts $extra

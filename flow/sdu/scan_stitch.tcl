@@ -362,6 +362,47 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set scan_order($chain) $order
 }
 
+# ---------------------------------------------------------------- chain ends
+# A grade whose SRAMs lead their read registers delays those registers'
+# clocks, so none of them may drive a scan output, whose budget counts from
+# the mean clock arrival: the last read register of a chain changes place
+# with the nearest flop before it on the same clock that is neither a read
+# register nor a synchronizer stage
+if {[grade_setting macro_lead 0] > 0} {
+    source [file join [file dirname [info script]] .. lib macro_lead.tcl]
+    set scan_reads {}
+    dict for {macro registers} [macro_read_registers] {
+        foreach register $registers {
+            dict set scan_reads [string map {\\ {}} $register] 1
+        }
+    }
+    set moved_ends 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set order $scan_order($chain)
+        set last [lindex $order end]
+        set last_name [$last getName]
+        if {![dict exists $scan_reads [string map {\\ {}} $last_name]]} {
+            continue
+        }
+        set found -1
+        for {set at [expr {[llength $order] - 2}]} {$at >= 0} {incr at -1} {
+            set name [[lindex $order $at] getName]
+            if {![dict exists $scan_reads [string map {\\ {}} $name]] && ![dict exists $first_stage $name]
+                && ![dict exists $second_stage $name] && $scan_flop_clock($name) eq $scan_flop_clock($last_name)} {
+                set found $at
+                break
+            }
+        }
+        if {$found < 0} {
+            scan_error "chain $chain ends on read register $last_name, and no flop can take its place"
+        }
+        set flop [lindex $order $found]
+        set scan_order($chain) [concat [lreplace $order $found $found] [list $flop]]
+        incr moved_ends
+    }
+    puts "scan stitch: $moved_ends chains ended on a read register and end on another flop now"
+}
+
 # ---------------------------------------------------------------- balance
 set lengths {}
 set stitched 0
