@@ -27,6 +27,7 @@ SHOWN = 10
 class Report:
     def __init__(self):
         self.failed = []
+        self.skipped = []
 
     def result(self, name, summary, problems):
         for problem in problems[:SHOWN]:
@@ -40,6 +41,10 @@ class Report:
 
     def fail(self, name, problem):
         self.result(name, "", [problem])
+
+    def not_applicable(self, name, reason):
+        print(f"N/A {name}: {reason}")
+        self.skipped.append(f"{name} ({reason})")
 
 
 def title(text):
@@ -969,7 +974,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
     parser.add_argument("--chains", required=True, help="scan chain description")
-    parser.add_argument("--start", help="DEF of the start release")
+    start_group = parser.add_mutually_exclusive_group(required=True)
+    start_group.add_argument("--start", help="DEF of the start release")
+    start_group.add_argument("--no-start", metavar="REASON",
+                             help="compare with no start release, for the reason given")
     parser.add_argument("--map", help="spare map of the final DEF")
     parser.add_argument("--changes", help="change list that took spare cells of the start release (needs --start)")
     parser.add_argument("--reach", type=float, default=200.0, help="largest distance to a spare of each kind, um")
@@ -978,6 +986,8 @@ def main():
     parser.add_argument("--halo", type=float, default=40.0, help="macro keep-out, um")
     parser.add_argument("--port-clearance", type=float, default=5.0, help="distance to a port buffer, um")
     options = parser.parse_args()
+    if options.no_start is not None and not options.no_start.strip():
+        parser.error("--no-start needs a reason")
 
     started = time.time()
     report = Report()
@@ -1037,12 +1047,12 @@ def main():
         check_start(spares, options.start, report)
     else:
         title("start design kept")
-        print("not compared: no --start given")
+        report.not_applicable("start", options.no_start)
     if options.map:
         check_map(spares, options.map, clusters, report)
     else:
         title("spare map")
-        print("not compared: no --map given")
+        report.not_applicable("map", "no spare map given")
 
     title("summary")
     print(f"clusters                 {len(clusters)}")
@@ -1074,9 +1084,14 @@ def main():
         else:
             print(f"unused spare reach: every logic cell within {options.reach:g} um of an unused spare of each kind "
                   f"(largest {max(unused_reach.values()):.1f} um)")
+    if report.skipped:
+        print(f"not applicable           {'; '.join(report.skipped)}")
     if report.failed:
         print(f"spare cells: FAIL ({', '.join(report.failed)})")
         return 1
+    if report.skipped:
+        print(f"spare cells: PASS, not applicable: {', '.join(item.split(' ')[0] for item in report.skipped)}")
+        return 0
     print("spare cells: PASS")
     return 0
 

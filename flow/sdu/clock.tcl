@@ -20,6 +20,20 @@ apply_design_settings
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8
 
+# ---------------------------------------------------------------- spare flip-flops
+# Spare flip-flops placed before the tree are sinks of its leaves; from here
+# on no repair may change them
+if {[grade_setting spares_before_cts 0]} {
+    set spare_flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_sdff_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr spare_flops
+        }
+    }
+    puts "spare flip-flops kept from repair: $spare_flops"
+}
+
 # ---------------------------------------------------------------- macro lead
 # A grade may set a least lead of each SRAM's clock over every one of its
 # read registers at the slow corner. Clock buffers behind each read clock

@@ -15,6 +15,7 @@ source [file join [file dirname [info script]] .. lib figures.tcl]
 source [file join [file dirname [info script]] .. lib parasitics.tcl]
 source [file join [file dirname [info script]] .. lib routing.tcl]
 source [file join [file dirname [info script]] .. lib eco.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 if {![info exists ::env(ECO_START)] || ![file exists $::env(ECO_START)]} {
     error "eco2: ECO_START names no routed database"
@@ -26,44 +27,7 @@ apply_design_settings
 set_routing_capacity
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
-
-# ---------------------------------------------------------------- plan
-# Reach: every placed logic cell has a spare of each kind within 200 um
-# (Manhattan). A cluster's cells spread over some microns when they are
-# legalized, so the grid is laid for 200 um less that margin.
-set reach_um   200.0
-set margin_um  20.0
-# A cluster's point keeps this far from every port buffer, and its cells
-# at least the keep-out (um)
-set port_clear_um   15.0
-set port_keepout_um 5.0
-# The kit's fanout limit, which the ties keep too
-set tie_loads  8
-
-# The mix of a cluster: kind, master, count. Inverters, NAND2 and NOR2 take
-# most small fixes of the control logic (an inverted condition, a qualified
-# enable, an extra term); AOI21 and OAI21 add a term to an existing product
-# or sum; the multiplexer a select of two sources, such as a register's hold
-# path; the exclusive-OR a polarity or a parity fix; the strong buffer a
-# long or heavy net; two scan flip-flops of the chains' own master a
-# register or a pipeline stage that can join a chain.
-set mix {
-    inv   sg13g2_inv_2     2
-    nand2 sg13g2_nand2_1   2
-    nor2  sg13g2_nor2_1    2
-    aoi21 sg13g2_a21oi_1   1
-    oai21 sg13g2_o21ai_1   1
-    mux2  sg13g2_mux2_1    1
-    xor2  sg13g2_xor2_1    1
-    buf4  sg13g2_buf_4     1
-    sdff  sg13g2_sdfrbpq_1 2
-}
-set flop_master sg13g2_sdfrbpq_1
-# A spare flip-flop holds its data, scan data and scan enable low and its
-# reset active; its clock pin goes on a leaf of the tree
-set flop_tied {D SCD SCE RESET_B}
 
 proc master_of {inst} {
     [$inst getMaster] getName
@@ -80,153 +44,9 @@ set places      [placement_snapshot]
 set connections [connection_snapshot]
 global_route -start_incremental
 
-# ---------------------------------------------------------------- regions
-# The standard-cell regions are the row pieces that the floorplan left
-# outside the macros' keep-outs, grouped into rectangles: pieces with the
-# same ends on consecutive rows form one rectangle.
-set row_height 0
-set pieces {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend pieces [list [$box xMin] [$box xMax] [$box yMin]]
-    set row_height [expr {[$box yMax] - [$box yMin]}]
-}
-set rectangles {}
-foreach piece [lsort -integer -index 2 [lsort -integer -index 0 $pieces]] {
-    lassign $piece x0 x1 y
-    set joined 0
-    for {set index 0} {$index < [llength $rectangles]} {incr index} {
-        lassign [lindex $rectangles $index] rx0 rx1 ry0 ry1
-        if {$rx0 == $x0 && $rx1 == $x1 && $ry1 == $y} {
-            lset rectangles $index [list $rx0 $rx1 $ry0 [expr {$y + $row_height}]]
-            set joined 1
-            break
-        }
-    }
-    if {!$joined} {
-        lappend rectangles [list $x0 $x1 $y [expr {$y + $row_height}]]
-    }
-}
-
-# ---------------------------------------------------------------- grid
-# Each rectangle takes the fewest points nx * ny whose half pitches add up
-# to the reach less the margin; a point then covers its own part of the
-# rectangle. Fewer rows of points win a tie.
-set reach [expr {($reach_um - $margin_um) * $dbu}]
-set points {}
-foreach rectangle [lsort -integer -index 2 [lsort -integer -index 0 $rectangles]] {
-    lassign $rectangle x0 x1 y0 y1
-    set width  [expr {$x1 - $x0}]
-    set height [expr {$y1 - $y0}]
-    set best {}
-    for {set ny 1} {$ny <= 20} {incr ny} {
-        set half_y [expr {$height / (2.0 * $ny)}]
-        if {$half_y >= $reach} {
-            continue
-        }
-        set nx [expr {int(ceil($width / (2.0 * ($reach - $half_y))))}]
-        if {$best eq {} || $nx * $ny < [lindex $best 0] * [lindex $best 1]} {
-            set best [list $nx $ny]
-        }
-    }
-    lassign $best nx ny
-    for {set j 0} {$j < $ny} {incr j} {
-        for {set i 0} {$i < $nx} {incr i} {
-            set x [expr {round($x0 + ($i + 0.5) * $width / $nx)}]
-            set y [expr {$y0 + int(($j + 0.5) * $height / $ny / $row_height) * $row_height}]
-            lappend points [list $x $y $rectangle]
-        }
-    }
-    puts [format "eco2: region x %.2f-%.2f y %.2f-%.2f um: %d x %d clusters" \
-              [um $x0] [um $x1] [um $y0] [um $y1] $nx $ny]
-}
-
-# ---------------------------------------------------------------- port buffers
-# Cells on a net of a signal port, other than the clock ports' tree
-set port_cells {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend port_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-}
-
-proc port_clearance {x y} {
-    global port_cells
-    set clearance 1e12
-    foreach box $port_cells {
-        lassign $box x0 y0 x1 y1
-        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-        set distance [expr {max($dx, $dy)}]
-        if {$distance < $clearance} {
-            set clearance $distance
-        }
-    }
-    return $clearance
-}
-
-# A point too close to port buffers moves along its rectangle, row by row
-# and site by site, to the nearest place with clearance
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set clear [expr {$port_clear_um * $dbu}]
-set placed_points {}
-foreach point $points {
-    lassign $point x y rectangle
-    lassign $rectangle x0 x1 y0 y1
-    set found {}
-    for {set step 0} {$step <= 400 && $found eq {}} {incr step} {
-        set candidates {}
-        for {set dy -$step} {$dy <= $step} {incr dy} {
-            set dx [expr {$step - abs($dy)}]
-            foreach sign [expr {$dx == 0 ? {1} : {-1 1}}] {
-                lappend candidates [list [expr {$x + $sign * $dx * 2 * $site_width}] [expr {$y + $dy * $row_height}]]
-            }
-        }
-        foreach candidate $candidates {
-            lassign $candidate cx cy
-            if {$cx < $x0 + 20 * $site_width || $cx > $x1 - 20 * $site_width || $cy < $y0 || $cy >= $y1} {
-                continue
-            }
-            if {[port_clearance $cx $cy] >= $clear} {
-                set found $candidate
-                break
-            }
-        }
-    }
-    if {$found eq {}} {
-        error "eco2: no place clear of port buffers near [um $x], [um $y]"
-    }
-    lappend placed_points [list {*}$found $x $y]
-}
-
-# Names: rows of the grid from south to north, columns west to east, by
-# the grid point that each cluster was laid out from
-set row_ys [lsort -integer -unique [lmap point $placed_points {lindex $point 3}]]
-set clusters {}
-foreach point [lsort -integer -index 2 $placed_points] {
-    lassign $point x y grid_x grid_y
-    dict lappend clusters [lsearch -exact -integer $row_ys $grid_y] [list $x $y]
-}
-set cluster_list {}
-foreach r [lsort -integer [dict keys $clusters]] {
-    set c 0
-    foreach point [dict get $clusters $r] {
-        lappend cluster_list [list [format c%02d_r%d $c $r] {*}$point]
-        incr c
-    }
-}
-if {[info exists ::env(SPARE_CLUSTERS)] && $::env(SPARE_CLUSTERS) ne ""} {
-    set cluster_list [lrange $cluster_list 0 [expr {$::env(SPARE_CLUSTERS) - 1}]]
-}
-puts "eco2: [llength $cluster_list] clusters"
+# ---------------------------------------------------------------- plan
+# Grid, port-buffer clearance and cluster names (flow/lib/spares.tcl)
+lassign [spare_plan] cluster_list port_cells
 
 # ---------------------------------------------------------------- clock leaves
 # A leaf is a net of the tree that feeds only register clock pins; it is
@@ -386,7 +206,7 @@ proc leaf_distance {net x y} {
 # joins its first one's leaf where that has room. The nearest leaf whose
 # room covers the branch's loss is taken.
 proc nearest_leaf {x y} {
-    global leaves tie_loads dbu hold_room setup_room hold_per_um setup_per_um
+    global leaves spare_tie_loads dbu hold_room setup_room hold_per_um setup_per_um
     set best {}
     set best_distance 1e18
     set fallback {}
@@ -394,7 +214,7 @@ proc nearest_leaf {x y} {
     set fallback_margin 0
     foreach name [lsort [dict keys $leaves]] {
         lassign [dict get $leaves $name] net root sinks spares hold setup
-        if {$sinks >= $tie_loads || $spares >= 2} {
+        if {$sinks >= $spare_tie_loads || $spares >= 2} {
             continue
         }
         set distance [leaf_distance $net $x $y]
@@ -425,177 +245,27 @@ proc nearest_leaf {x y} {
 }
 
 # ---------------------------------------------------------------- build
-proc new_cell {master name x y} {
-    global block db
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "eco2: cannot create $name"
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc new_net {name} {
-    global block
-    set net [odb::dbNet_create $block $name]
-    if {$net eq "NULL"} {
-        error "eco2: cannot create net $name"
-    }
-    return $net
-}
-
-proc input_pins {inst} {
-    set pins {}
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ne "CLOCK"} {
-            lappend pins [$mterm getName]
-        }
-    }
-    lsort $pins
-}
-
-proc output_pin {inst} {
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "OUTPUT"} {
-            return [$mterm getName]
-        }
-    }
-    error "eco2: [$inst getName] has no output"
-}
-
-set spare_cells 0
-set tie_cells   0
+# Clock pins on the nearest leaf with room, counting earlier spares
 set flop_clocks {}
-set map {}
-foreach cluster $cluster_list {
-    lassign $cluster tag x y
-    set stem spare_$tag
-    set gates {}
-    set flops {}
-    foreach {kind master count} $mix {
-        for {set index 1} {$index <= $count} {incr index} {
-            set inst [new_cell $master ${stem}_${kind}_$index $x $y]
-            set out [output_pin $inst]
-            [$inst findITerm $out] connect [new_net ${stem}_${kind}_${index}_$out]
-            if {$master eq $flop_master} {
-                lappend flops $inst
-            } else {
-                lappend gates $inst
-            }
-            incr spare_cells
-        }
-    }
-    # Tie-low 1 holds the flip-flops; the gates' inputs share the next
-    # tie-lows, eight loads each; one tie-low and one tie-high stay free
-    set loads {}
-    foreach flop $flops {
-        foreach pin $flop_tied {
-            lappend loads [list $flop $pin]
-        }
-    }
-    set gate_loads {}
-    foreach gate $gates {
-        foreach pin [input_pins $gate] {
-            lappend gate_loads [list $gate $pin]
-        }
-    }
-    set groups {}
-    for {set first 0} {$first < [llength $loads]} {incr first $tie_loads} {
-        lappend groups [lrange $loads $first [expr {$first + $tie_loads - 1}]]
-    }
-    for {set first 0} {$first < [llength $gate_loads]} {incr first $tie_loads} {
-        lappend groups [lrange $gate_loads $first [expr {$first + $tie_loads - 1}]]
-    }
-    set index 1
-    foreach group $groups {
-        set tie [new_cell sg13g2_tielo ${stem}_tielo_$index $x $y]
-        set net [new_net ${stem}_tielo_${index}_L_LO]
-        [$tie findITerm L_LO] connect $net
-        foreach load $group {
-            lassign $load inst pin
-            [$inst findITerm $pin] connect $net
-        }
-        incr tie_cells
-        incr index
-    }
-    set tie [new_cell sg13g2_tielo ${stem}_tielo_$index $x $y]
-    [$tie findITerm L_LO] connect [new_net ${stem}_tielo_${index}_L_LO]
-    set tie [new_cell sg13g2_tiehi ${stem}_tiehi_1 $x $y]
-    [$tie findITerm L_HI] connect [new_net ${stem}_tiehi_1_L_HI]
-    incr tie_cells 2
-
-    # Clock pins on the nearest leaf with room, counting earlier spares
-    foreach flop $flops {
-        lassign [nearest_leaf $x $y] name distance
-        lassign [dict get $leaves $name] net root sinks spares hold setup
-        [$flop findITerm CLK] connect $net
-        dict set leaves $name [list $net $root [expr {$sinks + 1}] [expr {$spares + 1}] $hold $setup]
-        lappend flop_clocks [list [$flop getName] $name $root [expr {$sinks + 1}] [um $distance]]
-    }
+proc connect_leaf {flop x y} {
+    global leaves flop_clocks
+    lassign [nearest_leaf $x $y] name distance
+    lassign [dict get $leaves $name] net root sinks spares hold setup
+    [$flop findITerm CLK] connect $net
+    dict set leaves $name [list $net $root [expr {$sinks + 1}] [expr {$spares + 1}] $hold $setup]
+    lappend flop_clocks [list [$flop getName] $name $root [expr {$sinks + 1}] [um $distance]]
 }
-puts "eco2: $spare_cells spare cells and $tie_cells tie cells"
+lassign [spare_build $cluster_list connect_leaf] spare_cells tie_cells
 
 # ---------------------------------------------------------------- place and route
-# Start cells are locked for legalization; only the new cells take sites.
-# Blockages around the port buffers keep the spares out from among them
-# while they are legalized.
-set port_blockages {}
-foreach box $port_cells {
-    lassign $box x0 y0 x1 y1
-    set keep [expr {round($port_keepout_um * $dbu)}]
-    lappend port_blockages [odb::dbBlockage_create $block [expr {$x0 - $keep}] [expr {$y0 - $keep}] \
-                                [expr {$x1 + $keep}] [expr {$y1 + $keep}]]
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach blockage $port_blockages {
-    odb::dbBlockage_destroy $blockage
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set crowded {}
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach port_box $port_cells {
-        lassign $port_box x0 y0 x1 y1
-        set dx [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0)}]
-        set dy [expr {max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
-        if {max($dx, $dy) < $port_keepout_um * $dbu} {
-            lappend crowded [$inst getName]
-            break
-        }
-    }
-}
-if {[llength $crowded] > 0} {
-    error "eco2: [llength $crowded] spare cells among the port buffers, first [lrange $crowded 0 4]"
-}
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]
-        && [dict get $places $name] ne [list [master_of $inst] {*}[$inst getLocation] [$inst getOrient]]} {
-        lappend moved $name
-    }
-}
+# Start cells are locked for legalization; only the new cells take sites
+spare_legalize $port_cells
+set moved [spare_moved_cells $places]
 if {[llength $moved] > 0} {
     error "eco2: [llength $moved] start cells moved or changed, first [lrange $moved 0 4]"
 }
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
+foreach inst $spare_new_cells {
+    $inst setDoNotTouch 1
 }
 set changed [changed_nets $places $connections]
 set rewired [destroy_wires $changed]
@@ -608,14 +278,7 @@ detailed_route -verbose 1
 # No start cell moved or took another master, and every start connection
 # stands: a start net keeps all its pins, and only the leaf nets gained
 # the spare flip-flops' clock pins
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]
-        && [dict get $places $name] ne [list [master_of $inst] {*}[$inst getLocation] [$inst getOrient]]} {
-        lappend moved $name
-    }
-}
+set moved [spare_moved_cells $places]
 if {[llength $moved] > 0} {
     error "eco2: [llength $moved] start cells moved or changed, first [lrange $moved 0 4]"
 }

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/2_floorplan.odb
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 apply_design_settings
 
 # ---------------------------------------------------------------- ports
@@ -21,12 +21,20 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
-repair_design
+repair_design {*}[grade_setting repair_design_args {}]
 
 # ---------------------------------------------------------------- legalization
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ---------------------------------------------------------------- spare cells
+# A grade that designs its spare cells in places their clusters here, off
+# the chains and before the clock tree, so that the spare flip-flops become
+# ordinary sinks of the tree
+if {[grade_setting spares_before_cts 0]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
 
 # ---------------------------------------------------------------- port nets
 # The nets between each port and its own buffer are dont-touch from here
