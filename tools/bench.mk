@@ -10,10 +10,14 @@ BENCH_RANDOM_RUNS  ?= rst_core rst_apb rst_min
 BENCH_RANDOM_SEEDS ?= 1 2 3
 BENCH_DESIGN       ?= design.json
 
+# Plusargs of a fault case, ahead of the script's own so that the bench
+# takes these
+BENCH_PLUSARGS     ?=
+
 # Event-driven, four states outside sdu; every register and memory of sdu
 # starts two-state from the drawn seed
 BENCH_EVENT_RUN = $(SIM_EXE) sim --threads 1 --top sdu_tb -f $(BENCH_RANDOM_DIR)/event/files.f \
-                  --two-state=random:@STATE@ --two-state-module sdu
+                  --two-state=random:@STATE@ --two-state-module sdu $(BENCH_PLUSARGS)
 
 # Compiled with Verilator's options, as the sign-off command builds the bench;
 # every variable of the bench and the design starts from the drawn seed
@@ -23,7 +27,7 @@ BENCH_COMPILED_BUILD = $(BENCH_VERILATE) --binary --timing --timescale 1ns/1ps -
                        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
                        --x-initial unique --x-assign unique --top-module sdu_tb -j 4 \
                        -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -Mdir $(BENCH_COMPILED_DIR)/obj
-BENCH_COMPILED_RUN   = $(BENCH_COMPILED_DIR)/obj/Vsdu_tb +verilator+rand+reset+2 +verilator+seed+@STATE@
+BENCH_COMPILED_RUN   = $(BENCH_COMPILED_DIR)/obj/Vsdu_tb +verilator+rand+reset+2 +verilator+seed+@STATE@ $(BENCH_PLUSARGS)
 
 .PHONY: bench-random-state
 

@@ -29,12 +29,20 @@ SCAN_SPARES  ?=
 # own 0x1534_9001 of releases 1.0 to 1.2
 SCAN_IDCODE  ?=
 
+# Design description of the layout, which gives the clk period ahead of scan
+# mode (eco/sdu_150/design.json for the 150 MHz grade)
+SCAN_DESIGN  ?= design.json
+
+# Plusargs of a fault case, ahead of the script's own so that the bench
+# takes these
+SCAN_PLUSARGS ?=
+
 # ---------------------------------------------------------------- commands
 SCAN_LAYOUT_CMD = BUILD_DIR=$(SCAN_DIR) THREADS=$(SCAN_THREADS) \
                   $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(SCAN_THREADS)
 
 # The simulator runs the kit's cell models without their timing
-SCAN_SIM_CMD    = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top scan_shift_tb
+SCAN_SIM_CMD    = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top scan_shift_tb $(SCAN_PLUSARGS)
 
 # Cell views from the flow platform and SRAM views from the kit, as the
 # layout reads them
@@ -68,7 +76,7 @@ scan-check:
 	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl --tolerance $(SCAN_TOLERANCE) $(addprefix --spares ,$(SCAN_SPARES))
 
 scan-sim:
-	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) SCAN_IDCODE=$(SCAN_IDCODE) \
+	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) SCAN_IDCODE=$(SCAN_IDCODE) SCAN_DESIGN=$(SCAN_DESIGN) \
 	    sh scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)
 
 # ---------------------------------------------------------------- capture
@@ -76,7 +84,8 @@ scan-sim:
 # simulation, every captured bit checked against the flop's D pin
 CAPTURE_DIR      ?= $(SCAN_DIR)/capture
 CAPTURE_SEED     ?= $(SCAN_SEED)
-CAPTURE_SIM_CMD   = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top capture_tb
+CAPTURE_PLUSARGS ?= $(SCAN_PLUSARGS)
+CAPTURE_SIM_CMD   = $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) --top capture_tb $(CAPTURE_PLUSARGS)
 
 # CAPTURE_BYPASS=1 is for a netlist with the scan-mode read bypass of
 # release 1.1: no flop is excluded, an unknown fails, and every macro read
@@ -87,11 +96,12 @@ CAPTURE_BYPASS   ?= 0
 CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_BYPASS)),64,1)
 CAPTURE_SPARES   ?= $(SCAN_SPARES)
 CAPTURE_IDCODE   ?= $(SCAN_IDCODE)
+CAPTURE_DESIGN   ?= $(SCAN_DESIGN)
 
 .PHONY: scan-capture
 
 scan-capture:
 	CAPTURE_SIM_CMD="$(CAPTURE_SIM_CMD)" CAPTURE_SEED=$(CAPTURE_SEED) \
 	    CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_BYPASS=$(CAPTURE_BYPASS) CAPTURE_SPARES=$(CAPTURE_SPARES) \
-	    CAPTURE_IDCODE=$(CAPTURE_IDCODE) \
+	    CAPTURE_IDCODE=$(CAPTURE_IDCODE) CAPTURE_DESIGN=$(CAPTURE_DESIGN) \
 	    sh scripts/capture_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CAPTURE_DIR)

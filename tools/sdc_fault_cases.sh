@@ -21,7 +21,7 @@ for case in good bad; do
     ln -s "$here/flow" "$work/$case/flow"
     cp -r "$here/constraints" "$work/$case/constraints"
 done
-sed -i 's/u_tap\.scan_mode\$\*/u_tap.scan_mode_missing$*/' "$work/bad/constraints/test_controls.sdc"
+sed -i 's/u_tap\.scan_mode\$_DFFE_PN0P_/u_tap.scan_mode_missing$_DFFE_PN0P_/' "$work/bad/constraints/test_controls.sdc"
 grep -q 'scan_mode_missing' "$work/bad/constraints/test_controls.sdc" || { echo "sdc fault cases: FAIL the pattern was not altered"; exit 1; }
 
 cat > "$work/read.tcl" <<'EOF'
