@@ -26,7 +26,11 @@ mkdir -p "$work" || fail "cannot make $work"
 # ---------------------------------------------------------------- file list
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-description=$here/${BENCH_DESIGN:-design.json}
+description=${BENCH_DESIGN:-design.json}
+case $description in
+    /*) ;;
+    *) description=$here/$description ;;
+esac
 design=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' \
     "$description") || fail "cannot read $description"
 bench=${BENCH_FILES:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
@@ -61,9 +65,12 @@ if [ -n "${BENCH_BUILD_CMD:-}" ]; then
 fi
 
 # ---------------------------------------------------------------- runs
-# Each run takes its plusargs from design.json and the first clock's period
-period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
-    "$here/design.json") || fail "cannot read the clock period"
+# Each run takes its plusargs and the clk period from the description, and
+# must print that period back within 1 ps
+period=$(python3 -c 'import json, sys
+periods = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]
+print(float(periods[0]))' "$description") || fail "cannot read the clk period of $description"
+echo "bench random state: $description, clk period $period ns"
 passed=0
 failed=0
 for run in $runs; do
@@ -71,11 +78,11 @@ for run in $runs; do
 for line in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     if ("+test=" + sys.argv[2]) in line.split():
         print(line)
-        break' "$here/design.json" "$run")
+        break' "$description" "$run")
     for seed in $seeds; do
         log=$work/$run.state$seed.log
         if [ -z "$plusargs" ]; then
-            echo "FAIL $run start state $seed: no such run in design.json"
+            echo "FAIL $run start state $seed: no such run in $description"
             failed=$((failed + 1))
             continue
         fi
@@ -84,12 +91,20 @@ for line in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
         (cd "$here" && $command $plusargs +period_ns=$period) > "$log" 2>&1
         status=$?
         last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-        if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
-            echo "PASS $run start state $seed ($plusargs)"
+        printed=$(sed -n 's/^test .*, clk period \([0-9.]*\) ns$/\1/p' "$log" | sort -u)
+        if [ -z "$printed" ] || [ "$(echo "$printed" | wc -l)" -ne 1 ]; then
+            echo "FAIL $run start state $seed ($plusargs): the bench printed clk period '$(echo $printed)', log $log"
+            failed=$((failed + 1))
+        elif ! awk -v printed="$printed" -v period="$period" \
+            'BEGIN { error = (printed - period) * 1000; exit !(error <= 1.0001 && error >= -1.0001) }'; then
+            echo "FAIL $run start state $seed ($plusargs): the bench ran at clk period $printed ns, the description gives $period ns, log $log"
+            failed=$((failed + 1))
+        elif [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+            echo "PASS $run start state $seed ($plusargs), clk period $printed ns"
             passed=$((passed + 1))
         else
             reason=$(grep -E '^\[[0-9.]+ ns\]' "$log" | head -1)
-            echo "FAIL $run start state $seed ($plusargs): ${reason:-exit status $status}, log $log"
+            echo "FAIL $run start state $seed ($plusargs), clk period $printed ns: ${reason:-exit status $status}, log $log"
             failed=$((failed + 1))
         fi
     done

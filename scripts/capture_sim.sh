@@ -47,6 +47,18 @@ case $idcode in
     ?????????*) fail "CAPTURE_IDCODE is '$CAPTURE_IDCODE', wider than 32 bits" ;;
 esac
 
+# CAPTURE_DESIGN is the design description whose clk period runs the resets
+# and the TAP sequence ahead of the shift; the bench must print it back
+# within 1 ps
+description=${CAPTURE_DESIGN:-design.json}
+case $description in
+    /*) ;;
+    *) description=$here/$description ;;
+esac
+period=$("$python" -c 'import json, sys
+periods = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]
+print(float(periods[0]))' "$description") || fail "cannot read the clk period of $description"
+
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$cells/sg13g2_stdcell.v $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
@@ -512,9 +524,11 @@ seed=${CAPTURE_SEED:-1}
 start=$(date +%s)
 # shellcheck disable=SC2086
 $CAPTURE_SIM_CMD -f "$work/files.f" +cells="$work/cells.txt" +seed="$seed" +patterns="$patterns" +bypass="$bypass" \
-    ${idcode:+"+idcode=$idcode"} > "$work/sim.log" 2>&1
+    ${idcode:+"+idcode=$idcode"} +period_ns="$period" > "$work/sim.log" 2>&1
 status=$?
 echo "scan capture: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
+printed=$(sed -n 's/^clk period \([0-9.]*\) ns.*/\1/p' "$work/sim.log" | sort -u)
+echo "scan capture: clk period $(echo $printed) ns as the bench printed it, $period ns in $description"
 grep -m 1 'IDCODE reads' "$work/sim.log"
 grep '^pattern [0-9]*: ' "$work/sim.log" | head -100
 sed -n '/^read port /,/^CAPTURE /p' "$work/sim.log" | grep -v '^excluded '
@@ -529,6 +543,10 @@ if [ -n "$spares" ]; then
     grep -E '^spare flop' "$work/sim.log" | head -12
 fi
 
+[ -n "$printed" ] && [ "$(echo "$printed" | wc -l)" -eq 1 ] || fail "the bench printed clk period '$(echo $printed)'"
+awk -v printed="$printed" -v period="$period" \
+    'BEGIN { error = (printed - period) * 1000; exit !(error <= 1.0001 && error >= -1.0001) }' \
+    || fail "the bench ran at clk period $printed ns, $description gives $period ns"
 if result=$(grep '^CAPTURE FAIL: ' "$work/sim.log"); then
     fail "${result#CAPTURE FAIL: }"
 fi

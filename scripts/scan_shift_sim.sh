@@ -33,6 +33,18 @@ case $idcode in
     ?????????*) fail "SCAN_IDCODE is '$SCAN_IDCODE', wider than 32 bits" ;;
 esac
 
+# ---------------------------------------------------------------- clock period
+# SCAN_DESIGN is the design description whose clk period runs the resets and
+# the TAP sequence ahead of the shift; the bench must print it back within 1 ps
+description=${SCAN_DESIGN:-design.json}
+case $description in
+    /*) ;;
+    *) description=$here/$description ;;
+esac
+period=$(python3 -c 'import json, sys
+periods = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]
+print(float(periods[0]))' "$description") || fail "cannot read the clk period of $description"
+
 # ---------------------------------------------------------------- chain lengths
 awk '$1 == "chain" { printf "%x\n", $6 }' "$chains" > "$work/lengths.hex"
 count=$(wc -l < "$work/lengths.hex")
@@ -64,13 +76,20 @@ seed=${SCAN_SEED:-1}
 start=$(date +%s)
 # shellcheck disable=SC2086
 $SCAN_SIM_CMD -f "$work/files.f" +lengths="$work/lengths.hex" +seed="$seed" ${idcode:+"+idcode=$idcode"} \
-    > "$work/sim.log" 2>&1
+    +period_ns="$period" > "$work/sim.log" 2>&1
 status=$?
 echo "scan shift: simulation ended with status $status after $(( $(date +%s) - start )) s, log $work/sim.log"
+printed=$(sed -n 's/^clk period \([0-9.]*\) ns.*/\1/p' "$work/sim.log" | sort -u)
+echo "scan shift: clk period $(echo $printed) ns as the bench printed it, $period ns in $description"
 grep -m 1 'IDCODE reads' "$work/sim.log"
+grep -m 1 '^scan entry: ' "$work/sim.log"
 sed -n '/^chain  length/,/^SCAN SHIFT/p' "$work/sim.log"
 grep -E '^chain [0-9]+: ' "$work/sim.log" | head -20
 
+[ -n "$printed" ] && [ "$(echo "$printed" | wc -l)" -eq 1 ] || fail "the bench printed clk period '$(echo $printed)'"
+awk -v printed="$printed" -v period="$period" \
+    'BEGIN { error = (printed - period) * 1000; exit !(error <= 1.0001 && error >= -1.0001) }' \
+    || fail "the bench ran at clk period $printed ns, $description gives $period ns"
 [ $status -eq 0 ] || fail "the simulator exited with status $status"
 grep -q '^SCAN SHIFT PASS' "$work/sim.log" || fail "no pass line in $work/sim.log"
 echo "scan shift: PASS"

@@ -12,6 +12,7 @@ module capture_tb;
   localparam int          MAX_PORTS    = 32;
   localparam int          MAX_LENGTH   = 1024;
   localparam realtime     SHIFT_PERIOD = 40.0;
+  localparam realtime     PCLK_PERIOD  = 20.0;
   localparam realtime     TCK_PERIOD   = 50.0;
   localparam realtime     SAMPLE_LEAD  = 1.0;
   localparam realtime     PROBE_SETTLE = 2.0;
@@ -65,12 +66,45 @@ module capture_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  // clk and pclk come from one tester edge, in shift and in the capture cycle.
-  // The shift mode times the crossing paths for that; this zero-delay test
-  // checks the capture's function.
+  // clk and pclk run at their functional periods through the resets and the
+  // TAP sequence. In scan mode they come from one tester edge, in shift and
+  // in the capture cycle. The shift mode times the crossing paths for that;
+  // this zero-delay test checks the capture's function.
+  realtime clk_period;
+  bit      tester_clocks = 1'b0;
+  bit      clk_stopped   = 1'b0;
+  bit      pclk_stopped  = 1'b0;
+
   initial begin
-    clk  = 1'b0;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $fatal(1, "no +period_ns= with the functional clk period");
+    end
+    $display("clk period %0.3f ns ahead of scan mode, shift clocks at %0.3f ns", clk_period, SHIFT_PERIOD);
+    #(clk_period / 2);
+    while (!tester_clocks) begin
+      clk = 1'b1;
+      #(clk_period / 2);
+      clk = 1'b0;
+      #(clk_period / 2);
+    end
+    clk_stopped = 1'b1;
+  end
+
+  initial begin
     pclk = 1'b0;
+    #(PCLK_PERIOD / 2);
+    while (!tester_clocks) begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2);
+    end
+    pclk_stopped = 1'b1;
+  end
+
+  initial begin
+    wait (tester_clocks && clk_stopped && pclk_stopped);
     forever begin
       #(SHIFT_PERIOD / 2);
       clk  = ~clk;
@@ -613,6 +647,10 @@ module capture_tb;
     $display("IDCODE reads %h as expected", readback);
     tap_instruction(IR_SCAN_CTRL);
     tap_data(1, 32'd1, readback);
+
+    // The TAP is in Run-Test/Idle, so the tester takes over the clocks; the
+    // second scan only confirms scan mode
+    tester_clocks = 1'b1;
     tap_data(1, 32'd1, readback);
     if (readback[0] !== 1'b1) begin
       $fatal(1, "SCAN_CTRL reads %b after writing 1", readback[0]);

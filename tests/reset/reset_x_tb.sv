@@ -38,8 +38,16 @@ module reset_x_tb;
 
   int           errors = 0;
   int           checks = 0;
+  real          clk_period;
 
-  always #4.1665 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $fatal(1, "no +period_ns= with the clk period");
+    end
+    $display("clk period %0.3f ns", clk_period);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
   always #10.0 pclk = ~pclk;
   always #25.0 tck = ~tck;
 
@@ -155,9 +163,9 @@ module reset_x_tb;
       $display("RESET X: armed unit shows load_ready %b and status_log_full %b", load_ready, status_log_full);
     end
     @(posedge clk);
-    #2.0;
+    #(0.25 * clk_period);
     rst_n = 1'b0;
-    #1.5;
+    #(0.4 * clk_period);
     checks++;
     if (load_ready !== 1'b1 || status_log_full !== 1'b0) begin
       errors++;

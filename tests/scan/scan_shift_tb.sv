@@ -9,6 +9,7 @@ module scan_shift_tb;
   localparam int          CHAINS       = 16;
   localparam int          MAX_CYCLES   = 8192;
   localparam realtime     SHIFT_PERIOD = 40.0;
+  localparam realtime     PCLK_PERIOD  = 20.0;
   localparam realtime     TCK_PERIOD   = 50.0;
   localparam logic [3:0]  IR_SCAN_CTRL = 4'b0010;
   localparam logic [31:0] IDCODE       = 32'h1534_9001;
@@ -50,14 +51,68 @@ module scan_shift_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  // clk and pclk come from one tester edge in shift
+  // clk and pclk run at their functional periods through the resets and the
+  // TAP sequence. The tester then stops both low and drives them from one
+  // edge every SHIFT_PERIOD.
+  realtime clk_period;
+  realtime early_clock     = -1.0;
+  realtime dr_update_time  = -1.0;
+  realtime scan_mode_time  = -1.0;
+  realtime first_scan_edge = -1.0;
+  bit      tester_clocks   = 1'b0;
+  bit      clk_stopped     = 1'b0;
+  bit      pclk_stopped    = 1'b0;
+  event    dr_updated;
+
   initial begin
-    clk  = 1'b0;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $fatal(1, "no +period_ns= with the functional clk period");
+    end
+    $display("clk period %0.3f ns ahead of scan mode, shift clocks at %0.3f ns", clk_period, SHIFT_PERIOD);
+    #(clk_period / 2);
+    while (!tester_clocks) begin
+      clk = 1'b1;
+      #(clk_period / 2);
+      clk = 1'b0;
+      #(clk_period / 2);
+    end
+    clk_stopped = 1'b1;
+  end
+
+  initial begin
     pclk = 1'b0;
-    forever begin
+    #(PCLK_PERIOD / 2);
+    while (!tester_clocks) begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2);
+    end
+    pclk_stopped = 1'b1;
+  end
+
+  // A tester that clocks too early (+early_clock_ns=T, a fault case) takes
+  // over before the scan-mode write and gives its first edge T after it
+  initial begin
+    void'($value$plusargs("early_clock_ns=%f", early_clock));
+    wait (tester_clocks && clk_stopped && pclk_stopped);
+    if (early_clock >= 0.0) begin
+      @(dr_updated);
+      #(early_clock);
+    end else begin
       #(SHIFT_PERIOD / 2);
+    end
+    forever begin
       clk  = ~clk;
       pclk = clk;
+      #(SHIFT_PERIOD / 2);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clk_stopped && first_scan_edge < 0.0) begin
+      first_scan_edge = $realtime;
     end
   end
 
@@ -101,7 +156,14 @@ module scan_shift_tb;
       tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
     end
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+
+    // Update-DR: the register takes its value at this falling edge
+    @(negedge tck);
+    dr_update_time = $realtime;
+    -> dr_updated;
+    tms = 1'b0;
+    tdi = 1'b0;
+    @(posedge tck);
   endtask
 
   // ==========================================================================
@@ -123,6 +185,8 @@ module scan_shift_tb;
     int          random_cycles;
     int          total_cycles;
     int          failed;
+    realtime     scan_entry;
+    bit          entry_met;
     logic [31:0] readback;
     logic [31:0] expected_idcode;
 
@@ -198,7 +262,13 @@ module scan_shift_tb;
     end
     $display("IDCODE reads %h as expected", readback);
     tap_instruction(IR_SCAN_CTRL);
+    tester_clocks = early_clock >= 0.0;
     tap_data(1, 32'd1, readback);
+    scan_mode_time = dr_update_time;
+
+    // The TAP is in Run-Test/Idle, so the tester takes over the clocks; the
+    // second scan only confirms scan mode
+    tester_clocks = 1'b1;
     tap_data(1, 32'd1, readback);
     if (readback[0] !== 1'b1) begin
       $fatal(1, "SCAN_CTRL reads %b after writing 1", readback[0]);
@@ -254,6 +324,18 @@ module scan_shift_tb;
     end
 
     // ---------------------------------------------------------------- results
+    // The scan-mode spine is bounded by the time from the falling tck edge
+    // in Update-DR to the first scan clock, at least the half tck period in
+    // which the TAP reaches Run-Test/Idle
+    scan_entry = first_scan_edge - scan_mode_time;
+    entry_met = scan_mode_time >= 0.0 && first_scan_edge >= 0.0 && scan_entry >= TCK_PERIOD / 2;
+    $display("scan entry: scan mode written at %0.3f ns, first scan clk edge at %0.3f ns, %0.3f ns later (at least %0.3f ns)",
+             scan_mode_time, first_scan_edge, scan_entry, TCK_PERIOD / 2);
+    if (!entry_met) begin
+      $error("the first scan clk edge comes %0.3f ns after scan mode is written, under %0.3f ns", scan_entry,
+             TCK_PERIOD / 2);
+    end
+
     failed = 0;
     $display("chain  length  flush checked  errors  random checked  errors  unknown");
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -265,7 +347,10 @@ module scan_shift_tb;
         failed++;
       end
     end
-    if (failed != 0) begin
+    if (!entry_met) begin
+      $display("SCAN SHIFT FAIL: scan clocks %0.3f ns after scan mode, %0d of %0d chains failed", scan_entry, failed,
+               CHAINS);
+    end else if (failed != 0) begin
       $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
     end else begin
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles, seed %0d", CHAINS, total_cycles, seed);
