@@ -232,8 +232,10 @@ def cone(net):
 
 
 # ---------------------------------------------------------------- read ports
-# Every output bus of a macro is a read port. A two-input multiplexer with
-# exactly one data input on a port's read data is a bit of that port's bypass.
+# Every output bus of a macro is a read port. A logic cell with exactly one
+# input on a port's read data is a bit of that port's bypass: the
+# multiplexer of an ECO, or the gate of a synthesized bypass that takes the
+# read data and the scan-mode select.
 ports = []
 port_number = {}
 for name in sorted(instances):
@@ -247,14 +249,18 @@ if len(ports) != 18:
 
 bypass = {}
 for name, (cell, pins) in instances.items():
-    if not cell.startswith("sg13g2_mux2"):
+    if cell.startswith("RM_") or sequential.match(cell) or re.match(r"sg13g2_(buf|dlygate)", cell):
         continue
-    sides = [(pin, origin(pins[pin][0])) for pin in ("A0", "A1")]
+    sides = [(pin, origin(nets[0])) for pin, nets in sorted(pins.items())
+             if pin not in outputs.get(cell, ()) and len(nets) == 1]
     sides = [(pin, source) for pin, source in sides if source in port_number]
     if len(sides) == 1:
         pin, source = sides[0]
         bypass[name] = (port_number[source], pin)
-        ports[port_number[source]]["nets"].append(pins["X"][0])
+        driven = [nets[0] for pin, nets in sorted(pins.items()) if pin in outputs.get(cell, ())]
+        if len(driven) != 1:
+            stop(f"bypass cell {name} ({cell}) has {len(driven)} outputs")
+        ports[port_number[source]]["nets"].append(driven[0])
 for port in ports:
     if len(port["nets"]) > port["bits"]:
         stop(f"{port['macro']} {port['pin']} has {len(port['nets'])} bypass multiplexers for {port['bits']} bits")
