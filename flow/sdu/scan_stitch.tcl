@@ -364,10 +364,30 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # ---------------------------------------------------------------- chain ends
 # A grade whose SRAMs lead their read registers delays those registers'
-# clocks, so none of them may drive a scan output, whose budget counts from
-# the mean clock arrival: the last read register of a chain changes place
-# with the nearest flop before it on the same clock that is neither a read
-# register nor a synchronizer stage
+# clocks, so none of them may take a scan input or drive a scan output,
+# whose budgets count from the mean clock arrival: a read register at either
+# end of a chain changes place with the nearest flop inward on the same
+# clock that is neither a read register nor a synchronizer stage
+proc scan_end_swap {order end reads first_stage second_stage clocks} {
+    set count [llength $order]
+    set at    [expr {$end eq "last" ? $count - 1 : 0}]
+    set name  [[lindex $order $at] getName]
+    if {![dict exists $reads [string map {\\ {}} $name]]} {
+        return $order
+    }
+    set step [expr {$end eq "last" ? -1 : 1}]
+    for {set other [expr {$at + $step}]} {$other >= 0 && $other < $count} {incr other $step} {
+        set candidate [[lindex $order $other] getName]
+        if {![dict exists $reads [string map {\\ {}} $candidate]] && ![dict exists $first_stage $candidate]
+            && ![dict exists $second_stage $candidate] && [dict get $clocks $candidate] eq [dict get $clocks $name]} {
+            set flop  [lindex $order $other]
+            set order [lreplace $order $other $other]
+            return [expr {$end eq "last" ? [concat $order [list $flop]] : [concat [list $flop] $order]}]
+        }
+    }
+    scan_error "a chain ends on read register $name, and no flop can take its place"
+}
+
 if {[grade_setting macro_lead 0] > 0} {
     source [file join [file dirname [info script]] .. lib macro_lead.tcl]
     set scan_reads {}
@@ -376,31 +396,18 @@ if {[grade_setting macro_lead 0] > 0} {
             dict set scan_reads [string map {\\ {}} $register] 1
         }
     }
+    set scan_clocks [array get scan_flop_clock]
     set moved_ends 0
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-        set order $scan_order($chain)
-        set last [lindex $order end]
-        set last_name [$last getName]
-        if {![dict exists $scan_reads [string map {\\ {}} $last_name]]} {
-            continue
-        }
-        set found -1
-        for {set at [expr {[llength $order] - 2}]} {$at >= 0} {incr at -1} {
-            set name [[lindex $order $at] getName]
-            if {![dict exists $scan_reads [string map {\\ {}} $name]] && ![dict exists $first_stage $name]
-                && ![dict exists $second_stage $name] && $scan_flop_clock($name) eq $scan_flop_clock($last_name)} {
-                set found $at
-                break
+        foreach end {first last} {
+            set before $scan_order($chain)
+            set scan_order($chain) [scan_end_swap $before $end $scan_reads $first_stage $second_stage $scan_clocks]
+            if {$scan_order($chain) ne $before} {
+                incr moved_ends
             }
         }
-        if {$found < 0} {
-            scan_error "chain $chain ends on read register $last_name, and no flop can take its place"
-        }
-        set flop [lindex $order $found]
-        set scan_order($chain) [concat [lreplace $order $found $found] [list $flop]]
-        incr moved_ends
     }
-    puts "scan stitch: $moved_ends chains ended on a read register and end on another flop now"
+    puts "scan stitch: $moved_ends chain ends were read registers and are other flops now"
 }
 
 # ---------------------------------------------------------------- balance
