@@ -61,6 +61,16 @@ signoff_start signoff/sdu_eco1.toml build/signoff/ci-eco1-function --only design
 eco1_function=$!
 step bench-random-state make bench-random-state
 
+# The 150 MHz grade's RTL checks, and its synthesis through placement with
+# the constraint and floorplan checks, the equivalence of its placed
+# netlist and the mode register faults, in the background beside the
+# other layouts
+step grade-sources make sdu150-src
+signoff_start signoff/sdu_150.toml build/signoff/ci-grade-function --only design,bench,coverage,mutants
+grade_function=$!
+( ( make sdu150-floorplan && make sdu150-equiv && make sdu150-sdc-faults ) > build/signoff/ci-grade-flow.log 2>&1
+  echo $? > build/signoff/ci-grade-flow.status ) &
+
 # ---------------------------------------------------------------- flow
 step flow make ci-flow
 step equivalence make equiv
@@ -125,6 +135,13 @@ step eco3-idcode sh tests/idcode/idcode_cases.sh build/sdu_eco3/6_final.v build/
 step eco3-views python3 scripts/compare_views.py --release build/sdu_eco2/views --eco build/sdu_eco3/views
 wait
 step eco1-frozen signoff_verdict build/signoff/ci-eco1-layout
+
+# ---------------------------------------------------------------- 150 MHz grade
+step grade-flow sh -c 'grep -E "^(PASS|FAIL)|done in|equivalen|sdc fault" build/signoff/ci-grade-flow.log | tail -20; [ "$(cat build/signoff/ci-grade-flow.status)" -eq 0 ]'
+step grade-random-state make sdu150-bench-random-state
+step grade-reset-x-rtl make sdu150-reset-x-rtl
+step grade-signoff-early signoff_step signoff/sdu_150.toml build/signoff/ci-grade-early --early build/sdu_150/3_place.def
+step grade-function signoff_verdict build/signoff/ci-grade-function
 step eco2-frozen signoff_verdict build/signoff/ci-eco2-layout
 step eco3-frozen signoff_verdict build/signoff/ci-eco3-layout
 

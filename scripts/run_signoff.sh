@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh  Sign-off of releases 1.0 to 1.3 with own checks
+# run_signoff.sh  Sign-off of releases 1.0 to 1.3 and 2.0 with own checks
 # ============================================================================
 set -uo pipefail
 
@@ -8,6 +8,7 @@ build=build/sdu
 eco=build/sdu_eco1
 eco2=build/sdu_eco2
 eco3=build/sdu_eco3
+grade=build/sdu_150
 passed=0
 failed=0
 failures=""
@@ -49,42 +50,56 @@ signoff_verdict() {
 mkdir -p build/signoff
 
 # ---------------------------------------------------------------- sign-off command
-# Releases 1.0 to 1.2 (sdu, sdu_eco1, sdu_eco2) are compared with their
-# records in runs/signoff.csv. ECO 3 (sdu_eco3) is compared with its own
-# rows, which SIGNOFF_RUN=record writes once. SIGNOFF_RUN=release takes the
-# release bars on all four. At most three runs go side by side, as four at
-# once may exceed the machine's memory in the DRC.
+# Releases 1.0 to 1.3 (sdu, sdu_eco1, sdu_eco2, sdu_eco3) are compared with
+# their records in runs/signoff.csv. The 150 MHz grade (sdu_150, release
+# 2.0) is compared with its own rows, which SIGNOFF_RUN=record writes once.
+# SIGNOFF_RUN=release takes the release bars on all five. At most three runs
+# go side by side, as four at once may exceed the machine's memory in the
+# DRC. SIGNOFF_CONFIGS may name a subset, for a run that splits them.
+configs=${SIGNOFF_CONFIGS:-sdu sdu_eco1 sdu_eco2 sdu_eco3 sdu_150}
 case ${SIGNOFF_RUN:-signoff} in
-    release) sdu_flags=(--release); eco_flags=(--release); eco2_flags=(--release); eco3_flags=(--release) ;;
-    record)  sdu_flags=();          eco_flags=();          eco2_flags=();          eco3_flags=(--record) ;;
-    signoff) sdu_flags=();          eco_flags=();          eco2_flags=();          eco3_flags=() ;;
+    release) own_flags=(--release); new_flags=(--release) ;;
+    record)  own_flags=();          new_flags=(--record) ;;
+    signoff) own_flags=();          new_flags=() ;;
     *) echo "unknown SIGNOFF_RUN ${SIGNOFF_RUN}"; exit 2 ;;
 esac
 
 start=$(date +%s)
-signoff_start signoff/sdu.toml build/signoff/sdu "${sdu_flags[@]}"
-signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1 "${eco_flags[@]}"
-signoff_start signoff/sdu_eco2.toml build/signoff/sdu_eco2 "${eco2_flags[@]}"
-wait -n
-signoff_start signoff/sdu_eco3.toml build/signoff/sdu_eco3 "${eco3_flags[@]}"
+running=0
+for config in $configs; do
+    if [ $running -ge 3 ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    if [ "$config" = sdu_150 ]; then
+        signoff_start signoff/$config.toml build/signoff/$config "${new_flags[@]}"
+    else
+        signoff_start signoff/$config.toml build/signoff/$config "${own_flags[@]}"
+    fi
+    running=$((running + 1))
+done
 wait
-echo "sign-off runs of sdu, sdu_eco1, sdu_eco2 and sdu_eco3, three at a time: $(( $(date +%s) - start )) s"
-step signoff-sdu signoff_verdict build/signoff/sdu PASS
-step signoff-sdu_eco1 signoff_verdict build/signoff/sdu_eco1 PASS
-step signoff-sdu_eco2 signoff_verdict build/signoff/sdu_eco2 PASS
-step signoff-sdu_eco3 signoff_verdict build/signoff/sdu_eco3 PASS
+echo "sign-off runs of $configs, three at a time: $(( $(date +%s) - start )) s"
+for config in $configs; do
+    step signoff-$config signoff_verdict build/signoff/$config PASS
+done
 
-signoff_start signoff/sdu.toml build/signoff/sdu-mbist -D load=mbist --only power,ir
-signoff_start signoff/sdu_eco1.toml build/signoff/sdu_eco1-mbist -D load=mbist --only power,ir
-signoff_start signoff/sdu_eco2.toml build/signoff/sdu_eco2-mbist -D load=mbist --only power,ir
-signoff_start signoff/sdu_eco3.toml build/signoff/sdu_eco3-mbist -D load=mbist --only power,ir
+running=0
+for config in $configs; do
+    if [ $running -ge 3 ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    signoff_start signoff/$config.toml build/signoff/$config-mbist -D load=mbist --only power,ir
+    running=$((running + 1))
+done
 wait
-step signoff-sdu-mbist-load signoff_verdict build/signoff/sdu-mbist "PASS|PARTIAL"
-step signoff-sdu_eco1-mbist-load signoff_verdict build/signoff/sdu_eco1-mbist "PASS|PARTIAL"
-step signoff-sdu_eco2-mbist-load signoff_verdict build/signoff/sdu_eco2-mbist "PASS|PARTIAL"
-step signoff-sdu_eco3-mbist-load signoff_verdict build/signoff/sdu_eco3-mbist "PASS|PARTIAL"
+for config in $configs; do
+    step signoff-$config-mbist-load signoff_verdict build/signoff/$config-mbist "PASS|PARTIAL"
+done
 
 # ---------------------------------------------------------------- own checks of release 1.0
+if [[ " $configs " == *" sdu "* ]]; then
 final="SCAN_DEF=$build/6_final.def SCAN_NETLIST=$build/6_final.v SCAN_CHAINS=$build/sdu.scan_chains SCAN_DIR=$build/scan_final"
 step sdu-scan-chains make scan-check $final SCAN_TOLERANCE=20
 step sdu-scan-shift make scan-sim $final
@@ -94,8 +109,10 @@ step sdu-reset-x make reset-x RESET_NETLIST=$build/6_final.v
 step sdu-bench-random-state make bench-random-state
 step sdu-floorplan make ci-flow
 step sdu-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $build/6_final.gds
+fi
 
 # ---------------------------------------------------------------- own checks of ECO 1
+if [[ " $configs " == *" sdu_eco1 "* ]]; then
 final="SCAN_DEF=$eco/6_final.def SCAN_NETLIST=$eco/6_final.v SCAN_CHAINS=$eco/sdu.scan_chains SCAN_DIR=$eco/scan_final"
 step eco1-scan-chains make scan-check $final SCAN_TOLERANCE=20
 step eco1-scan-shift make scan-sim $final
@@ -106,8 +123,10 @@ step eco1-reset-x make reset-x BUILD_DIR=$eco RESET_NETLIST=$eco/6_final.v
 step eco1-bench-random-state make bench-random-state BUILD_DIR=$eco BENCH_DESIGN=eco/design.json
 step eco1-wrapper-equivalence make eco1-equiv
 step eco1-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco/6_final.gds
+fi
 
 # ---------------------------------------------------------------- own checks of ECO 2
+if [[ " $configs " == *" sdu_eco2 "* ]]; then
 final="SCAN_DEF=$eco2/6_final.def SCAN_NETLIST=$eco2/6_final.v SCAN_CHAINS=$eco2/sdu.scan_chains SCAN_DIR=$eco2/scan_final SCAN_SPARES=$eco2/views/sdu.spares"
 step eco2-spare-cells make spare-check
 step eco2-spare-check-faults make spare-check-test
@@ -118,8 +137,10 @@ step eco2-timing-model make model-check BUILD_DIR=$eco2
 step eco2-views python3 scripts/compare_views.py --release $eco/views --eco $eco2/views
 step eco2-reset-x make reset-x BUILD_DIR=$eco2 RESET_NETLIST=$eco2/6_final.v
 step eco2-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco2/6_final.gds
+fi
 
 # ---------------------------------------------------------------- own checks of ECO 3
+if [[ " $configs " == *" sdu_eco3 "* ]]; then
 final="SCAN_DEF=$eco3/6_final.def SCAN_NETLIST=$eco3/6_final.v SCAN_CHAINS=$eco3/sdu.scan_chains SCAN_DIR=$eco3/scan_final SCAN_SPARES=$eco3/views/sdu.spares SCAN_IDCODE=0x2534_9001"
 step eco3-spare-cells make eco3-spare-check
 step eco3-spare-check-faults make eco3-spare-check-test
@@ -135,6 +156,27 @@ step eco3-bench-random-state make bench-random-state BUILD_DIR=$eco3 BENCH_DESIG
 step eco3-reference-equivalence make eco3-reference-equiv
 step eco3-reference-faults sh tests/eco3_reference/fail_cases.sh $eco/1_synth.v $eco3/tap/sdu_tap.v $eco3/src/rtl/sdu.sv $eco3/reference_fail_cases
 step eco3-topmetal2 ${PYTHON_EXE:-python3} scripts/check_topmetal2.py $eco3/6_final.gds
+fi
+
+# ---------------------------------------------------------------- own checks of the 150 MHz grade
+if [[ " $configs " == *" sdu_150 "* ]]; then
+step grade-spare-cells make sdu150-spare-check
+step grade-spare-check-faults make sdu150-spare-check-test
+step grade-macro-lead make sdu150-macro-lead
+step grade-macro-lead-faults make sdu150-macro-lead-faults
+step grade-scan-chains make sdu150-scan-chains
+step grade-scan-shift make sdu150-scan-shift
+step grade-scan-capture make sdu150-scan-capture
+step grade-bench-netlist make sdu150-bench-netlist
+step grade-timing-model make sdu150-timing-model
+step grade-views make sdu150-views
+step grade-reset-x make sdu150-reset-x
+step grade-bench-random-state make sdu150-bench-random-state
+step grade-clock-period-faults make sdu150-clock-period-faults
+step grade-floorplan make sdu150-floorplan
+step grade-sdc-faults make sdu150-sdc-faults
+step grade-topmetal2 make sdu150-topmetal2
+fi
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
