@@ -247,17 +247,18 @@ ci-flow: place
 
 # ================================================================ sign-off
 # Release 1.0 from RTL to GDS and views, ECO 1 on its routed database, ECO 2
-# on ECO 1's and ECO 3 on ECO 2's, then the sign-off command on all four
-# with both power loads and the project's own checks of each layout
-signoff: layout eco1 eco2 eco3
+# on ECO 1's and ECO 3 on ECO 2's, the 150 MHz grade from RTL to GDS, then
+# the sign-off command on all five with both power loads and the project's
+# own checks of each layout
+signoff: layout eco1 eco2 eco3 sdu150
 	bash scripts/run_signoff.sh
 
-# The same, writing the figures of ECO 3 into runs/signoff.csv
-signoff-record: layout eco1 eco2 eco3
+# The same, writing the figures of the grade into runs/signoff.csv
+signoff-record: layout eco1 eco2 eco3 sdu150
 	SIGNOFF_RUN=record bash scripts/run_signoff.sh
 
 # The same with the release bars, on a commit that holds the recorded figures
-release: layout eco1 eco2 eco3
+release: layout eco1 eco2 eco3 sdu150
 	SIGNOFF_RUN=release bash scripts/run_signoff.sh
 
 # Every landing check, with a tally
