@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/sdu/setup.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/sdu_150/func.sdc"
     ]
   },
   "goal": {
