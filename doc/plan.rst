@@ -249,3 +249,33 @@ loads, which is 1.6% at the load's own power. The two loads are a shift burst
 with every chain failing at full load rate, and the parallel A pass of MBIST.
 Each power window covers only its load, bounded by times that the testbench
 prints.
+
+10 Speed grade at 150 MHz
+=========================
+
+A second macro of the same function runs clk at 150 MHz (6.667 ns) for a
+faster member of the chip family. It is the level ``sdu_150``, released as
+2.0, and keeps everything else of release 1.3: the RTL of release 1.0 with
+the read bypass of release 1.1, pclk, tck, the modes, the port names and
+budgets in ns, the 13 macros, the die, the pins and their order, and the
+five supply taps per rail, so that the chip can take either macro in the
+same place. Its IDCODE has a part number of its own, 0x534A.
+
+The same flow scripts and constraints build it from RTL to GDS. The grade's
+settings lie in files of their own: its mode files in a constraint folder of
+their own set the figures that follow from the clk period, and a settings
+file of the flow asks for three things that release 1.x does not have.
+
+- Each SRAM's clock leads every one of its read registers by at least
+  1.0 ns at the slow corner. The macro access time with its derate leaves
+  the read paths no room at 6.667 ns otherwise. The clock tree stage builds
+  the lead with clock buffers behind the read clock gates and measures it
+  register by register.
+- The spare-cell clusters of release 1.2 are placed with the logic, after
+  the chains are stitched and before the clock tree, so that the spare
+  flip-flops are ordinary sinks of the tree.
+- Long wires get repeaters every 500 um in the placement and clock tree
+  repairs, for the MBIST state that crosses the strip.
+
+The interface specification, section 11, derives the grade's budgets and
+bounds for both macros.

@@ -134,3 +134,8 @@ sdu150-macro-lead-faults:
 sdu150-clock-period-faults: sdu150-src
 	sh tests/clock_period/period_cases.sh $(GRADE150_DESIGN) $(GRADE150_DIR)/6_final.v $(GRADE150_DIR)/sdu.scan_chains \
 	    $(GRADE150_IDCODE) $(GRADE150_DIR)/period_cases $(GRADE150_DIR)/views/sdu.spares
+
+# ---------------------------------------------------------------- picture
+# The README's picture of the grade's final layout
+doc/images/sdu_150_layout.png: $(GRADE150_DIR)/6_final.png
+	convert $< -resize 1000x -colors 256 $@
