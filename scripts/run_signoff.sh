@@ -56,7 +56,7 @@ mkdir -p build/signoff
 # SIGNOFF_RUN=release takes the release bars on all five. At most three runs
 # go side by side, as four at once may exceed the machine's memory in the
 # DRC. SIGNOFF_CONFIGS may name a subset, for a run that splits them.
-configs=${SIGNOFF_CONFIGS:-sdu sdu_eco1 sdu_eco2 sdu_eco3 sdu_150}
+configs=${SIGNOFF_CONFIGS:-sdu_150 sdu sdu_eco1 sdu_eco2 sdu_eco3}
 case ${SIGNOFF_RUN:-signoff} in
     release) own_flags=(--release); new_flags=(--release) ;;
     record)  own_flags=();          new_flags=(--record) ;;

@@ -111,6 +111,10 @@ if {[llength $moved] > 0} {
     error "spares: [llength $moved] placed cells moved or changed, first [lrange $moved 0 4]"
 }
 
+# ---------------------------------------------------------------- supplies
+# The new cells' supply pins join VDD and VSS by the grid's rules
+global_connect
+
 # ---------------------------------------------------------------- protection
 # Repair in the later stages must neither size, buffer nor remove a spare
 # cell, so the gates, the ties and every spare net but the clock are
