@@ -73,12 +73,13 @@ models="$cells/sg13g2_stdcell.v $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v $mem
 # directly or through the port's scan-mode bypass multiplexer, and the include
 # file gets a task that forces a port's bypass outputs to X.
 # shellcheck disable=SC2086
-"$python" - "$netlist" "$chains" "$work" "$spares" $models <<'EOF' || fail "cannot build the cell table from $netlist and $chains"
+"$python" - "$netlist" "$chains" "$work" "$spares" "$bypass" $models <<'EOF' || fail "cannot build the cell table from $netlist and $chains"
 import re
 import sys
 
-netlist_path, chains_path, work, spare_map = sys.argv[1:5]
-model_paths = sys.argv[5:]
+netlist_path, chains_path, work, spare_map, bypass_arg = sys.argv[1:6]
+model_paths = sys.argv[6:]
+bypass_mode = bypass_arg == "1"
 
 
 def stop(text):
@@ -232,10 +233,13 @@ def cone(net):
 
 
 # ---------------------------------------------------------------- read ports
-# Every output bus of a macro is a read port. A logic cell with exactly one
-# input on a port's read data is a bit of that port's bypass: the
-# multiplexer of an ECO, or the gate of a synthesized bypass that takes the
-# read data and the scan-mode select.
+# Every output bus of a macro is a read port. A two-input multiplexer with
+# exactly one data input on a port's read data is a bit of that port's
+# bypass. With the bypass (CAPTURE_BYPASS=1) every read port reaches its
+# logic only through its bypass, so any logic cell with exactly one input on
+# a port's read data is a bit of it: the multiplexer of an ECO, or the gate
+# of a synthesized bypass that takes the read data and the scan-mode select.
+# Without it (release 1.0) logic reads the macros directly.
 ports = []
 port_number = {}
 for name in sorted(instances):
@@ -251,8 +255,13 @@ bypass = {}
 for name, (cell, pins) in instances.items():
     if cell.startswith("RM_") or sequential.match(cell) or re.match(r"sg13g2_(buf|dlygate)", cell):
         continue
-    sides = [(pin, origin(nets[0])) for pin, nets in sorted(pins.items())
-             if pin not in outputs.get(cell, ()) and len(nets) == 1]
+    if bypass_mode:
+        candidates = [pin for pin, nets in sorted(pins.items()) if pin not in outputs.get(cell, ()) and len(nets) == 1]
+    elif cell.startswith("sg13g2_mux2"):
+        candidates = ["A0", "A1"]
+    else:
+        continue
+    sides = [(pin, origin(pins[pin][0])) for pin in candidates]
     sides = [(pin, source) for pin, source in sides if source in port_number]
     if len(sides) == 1:
         pin, source = sides[0]
