@@ -160,7 +160,7 @@ endif
 # Repair rounds on the extracted routes, for the last violations. An ECO
 # that may add no other cells names a script that only times the result.
 ECO_ROUNDS ?= eco.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(ECO_ROUNDS)
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC_FILES) flow/$(DESIGN)/$(ECO_ROUNDS) $(ECO_ROUNDS_MORE)
 
 $(BUILD_DIR)/5_eco.hash: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_CMD) $(LAYOUT_VERSION))

@@ -28,7 +28,11 @@ $(GRADE150_SRC)/patched: $(GRADE150_SRC)/patched.hash
 	touch $@
 
 # ---------------------------------------------------------------- layout
-GRADE150_MAKE = SDU_GRADE=sdu_150 $(MAKE) BUILD_DIR=$(GRADE150_DIR) RTL_FILES="$(GRADE150_RTL)"
+# The repair rounds after routing end with the grade's antenna stage, which
+# asks OpenROAD's antenna check where diodes are needed
+GRADE150_MAKE = SDU_GRADE=sdu_150 ANTENNA_CHECK_CMD="$(OPENROAD_EXE) -exit -no_init -no_splash" \
+                $(MAKE) BUILD_DIR=$(GRADE150_DIR) RTL_FILES="$(GRADE150_RTL)" \
+                ECO_ROUNDS=eco_antenna.tcl ECO_ROUNDS_MORE="flow/sdu/eco.tcl flow/lib/eco.tcl"
 
 # Synthesis through placement, for CI's constraint checks
 sdu150-place: sdu150-src

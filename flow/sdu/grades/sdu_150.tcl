@@ -20,3 +20,9 @@ dict set grade_settings macro_lead 1.1
 # MBIST A state crosses some 2 mm of the strip to slice 0's store address
 # registers, on a weakly buffered wire with 0.8 to 1.1 ns slews in 1.3
 dict set grade_settings repair_design_args {-max_wire_length 500}
+
+# After the repair rounds, OpenROAD's antenna check reads the routed layout
+# and each net that it finds over a ratio gets a diode beside the pin that
+# it names: the layout tool's check leaves out the SRAM pins' own metal, and
+# one net into an SRAM's BIST address passed it at a ratio of 453
+dict set grade_settings antenna_eco 1
