@@ -20,6 +20,27 @@ sdu,setup_slack_ns,1.43962
 sdu,synth_cells,22682
 sdu,timed_endpoints,77762
 sdu,wire_length_um,2.9674e+06
+sdu_150,bench_burst_end_ns,12112.4
+sdu_150,bench_burst_start_ns,9952
+sdu_150,bench_clocks_per_shift,2
+sdu_150,bench_mbist_a_end_ns,44003.1
+sdu_150,bench_mbist_a_start_ns,10024.4
+sdu_150,bench_mbist_cycles,20550
+sdu_150,bench_record_latency_cycles,7
+sdu_150,bench_records_per_shift,1
+sdu_150,cell_area_um2,688302
+sdu_150,core_area_um2,4.44915e+06
+sdu_150,die_area_um2,4.5345e+06
+sdu_150,excepted_endpoints,20531
+sdu_150,exceptions,28
+sdu_150,hold_slack_ns,0.087697
+sdu_150,max_delays_ns,77.967
+sdu_150,period_ns,6.667
+sdu_150,power_mw,89.6507
+sdu_150,setup_slack_ns,0.25805
+sdu_150,synth_cells,25273
+sdu_150,timed_endpoints,77786
+sdu_150,wire_length_um,3.18254e+06
 sdu_eco1,bench_burst_end_ns,14705.3
 sdu_eco1,bench_burst_start_ns,12005.1
 sdu_eco1,bench_clocks_per_shift,2
