@@ -153,3 +153,41 @@ with the check that covers each.
                    synthesis of the patched RTL draws the fail-count adders    of 1.1's reference, found by register and port name. The    their fault cases
                    anew, which equivalence leaves undecided.                   script fails on a cone that leaves the TAP.
    ====  ========  ==========================================================  ==========================================================  =========================
+
+5 Findings on the 150 MHz speed grade
+=====================================
+
+The plan of the 150 MHz speed grade, release 2.0, was reviewed against the
+requirements, its sign-off limits and release 1.3 as built, with the slow
+and fast corner reports of a clean rebuild, before the grade was built. Its
+findings and their fixes are listed below, with the check or run that covers
+each.
+
+.. table:: Review findings on the 150 MHz speed grade
+
+   ====  ========  ==========================================================  ==========================================================  ==================================
+   No.   Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==================================
+   G1    high      The read-path budget was taken from release 1.0's log port  Every macro's clock leads each of its read registers by at  per-register macro lead reports at
+                   A read and left out ECO 1's bypass multiplexer. With it,    least 1.0 ns at the slow corner (about 1.1 ns planned),     both corners, at least 1.0 ns at
+                   1.1's record gives +1.275 ns (log port A) and +1.324 ns     set in the clock tree stage and measured for each register  slow (make sdu150-macro-lead,
+                   (store) at 120 MHz, which become -0.34 ns and -0.29 ns at   rather than as a mean.                                      run 17)
+                   150 MHz. The worst read register sees its macro clock only
+                   0.57 ns early, since the 0.74 ns lead is a mean.
+   G2    high      In tap mode the scan-mode spine reaches the reset and       The bound of scan mode is derived in ns from the scan test  20 ns bound (constraints/sdu_150/
+                   bypass pins of slice 3 in 6.370 ns plus 0.322 ns of         sequence of the interface specification (section 11.4),     grade.sdc); the scan shift
+                   recovery, through about 40 repair buffers. Under one clk    and the spine is placed or routed to meet it. No other      simulation's 25 ns assertion,
+                   period it misses by 0.03 ns at 6.667 ns, and repair has     bound is eased.                                             50.7 ns measured (runs 15, 17)
+                   nothing left to gain.
+   G3    medium    The random-state reset runs take their RTL and bench from   Every bench run of the grade takes the period and the       make sdu150-clock-period-faults:
+                   the grade's design description but the clock period and     plusargs from the grade's own design description. The       each script states the bench's
+                   plusargs from the root design description (8.333 ns), so    project's own scripts state the period that the bench       period and fails at 8.333 ns
+                   the grade's reset runs would pass at 120 MHz.               printed and fail on a run at 8.333 ns.                      (run 17)
+   G4    medium    The scan port budget was computed as 40% of the clk         Every figure of the constraints that follows from the clk   interface specification, section
+                   period, 2.667 ns at 150 MHz, against the 3.333 ns of the    period is derived again for the grade and listed for both   11, for both macros; sdc,
+                   sign-off configuration, and the ``rst_n`` bound was a       macros. The scan port budgets stay at 3.333 ns like the     constrained and exceptions pass
+                   literal 4.0 ns described as half a clk period.              other budgets in ns, and release 1.x keeps its figures.     (run 17)
+   G5    low       CI already takes 1,236 s, 36 s over its 20-minute aim, and  The grade's RTL checks and its flow to placement run in     CI measured again (README)
+                   the grade adds a synthesis, a placement, an equivalence     the background beside the other layouts. CI is measured
+                   run and an early sign-off run.                              again, and the README lists any time over the aim.
+   ====  ========  ==========================================================  ==========================================================  ==================================

@@ -22,8 +22,10 @@ with the scan-mode read bypass (ECO 1). ``make eco3`` builds the views of
 ``build/sdu_eco1/views``. The figures in sections 2 to 6 come from the
 sign-off run of release 1.2 (``runs/10_eco2.rst``), which built the views
 listed below. Release 1.3 keeps every cell, the clock tree and the power
-grid of 1.2, and section 7 gives what it changes. CORNER and MODE stand for
-each corner and mode named beside them.
+grid of 1.2, and section 7 gives what it changes. Release 2.0 is a second
+macro of the same function with clk at 150 MHz, and section 8 gives how it
+differs from 1.3. CORNER and MODE stand for each corner and mode named
+beside them.
 
 .. table:: Hand-off views
 
@@ -113,12 +115,13 @@ arrival at the block's port registers.
    tck    0.814 ns            0.017 ns   0.346 ns            0.011 ns
    =====  ==================  =========  ==================  =========
 
-The SRAMs are clocked ahead of the registers (0.74 ns for clk at slow) to
-serve their read paths; this is inside the block. The figures come from the
-flow's corner reports of the run (``build/sdu_eco2/6_final_CORNER.figures``)
-and count the spare flip-flops as registers. The spare clock branches of
-release 1.2 raised the clk skew at slow from 0.248 to 0.292 ns and the pclk
-skew from 0.053 to 0.103 ns; the mean insertion moved by 3 ps at most.
+The SRAMs are clocked ahead of the registers to serve their read paths (for
+clk at slow 0.74 ns on average, and 0.57 ns at the worst read register);
+this is inside the block. The figures come from the flow's corner reports of
+the run (``build/sdu_eco2/6_final_CORNER.figures``) and count the spare
+flip-flops as registers. The spare clock branches of release 1.2 raised the
+clk skew at slow from 0.248 to 0.292 ns and the pclk skew from 0.053 to
+0.103 ns; the mean insertion moved by 3 ps at most.
 
 In scan test clk and pclk come from one tester edge at 25 MHz. The pclk
 tree carries 9 delay buffers at its root, so that its mean arrival equals
@@ -147,18 +150,21 @@ output from the edge on.
    ``load_ready``, ``status_*``         clk                    -           3.3 ns
    ``apb_*``                            pclk                   8.0 ns      8.0 ns
    ``tms``, ``tdi``, ``tdo``            tck                    20.0 ns     20.0 ns
-   ``scan_in``, ``scan_en``,            clk                    16.0 ns in  16.0 ns in
-   ``scan_out``                                                shift       shift
+   ``scan_*``                           clk                    16.0 ns in  16.0 ns in
+                                                               shift,      shift,
+                                                               3.333 ns    3.333 ns
+                                                               otherwise   otherwise
    ===================================  =====================  ==========  ===========
 
 The resets are asynchronous. ``rst_n`` must reach the block's reset
-synchronizers within 4 ns, ``preset_n`` within 8 ns and ``trst_n`` within
-20 ns; a timing model cannot carry these bounds, so the chip times them from
-the netlist. ``make model-check`` compares the model's setup and hold at
-every other port with the flat timing of the block at slow and fast, in func
-and shift, and passes within 30 ps. The model cannot give the clock
-reconvergence credit of an output's launching register, at most 0.08 ns on
-the APB outputs, so it is slightly pessimistic there.
+synchronizers within 4 ns (3.3 ns in release 2.0, section 8), ``preset_n``
+within 8 ns and ``trst_n`` within 20 ns; a timing model cannot carry these
+bounds, so the chip times them from the netlist. ``make model-check``
+compares the model's setup and hold at every other port with the flat timing
+of the block at slow and fast, in func and shift, and passes within 30 ps.
+The model cannot give the clock reconvergence credit of an output's
+launching register, at most 0.08 ns on the APB outputs, so it is slightly
+pessimistic there.
 
 4 Supply
 ========
@@ -209,11 +215,11 @@ times the paths between them as one synchronous pair at both corners.
 
 MBIST is started through the TAP (MBIST_CTRL) and read through MBIST_STATUS
 or the STATUS register. A run on all 13 macros sets both done bits 145.4 us
-after START. After MBIST, as after ``rst_n``, the unit is disarmed and
-software must re-arm it at a pattern boundary. The interface specification
-gives the register map (section 8), the run length of each pass (section 7),
-the resets and the re-arm procedure (section 6) and the test sequences step
-by step (section 10).
+after START (136.8 us in release 2.0). After MBIST, as after ``rst_n``, the
+unit is disarmed and software must re-arm it at a pattern boundary. The
+interface specification gives the register map (section 8), the run length
+of each pass (section 7), the resets and the re-arm procedure (section 6)
+and the test sequences step by step (section 10).
 
 6 Test controller
 =================
@@ -369,7 +375,115 @@ has an unused spare within 193.9 um of every placed logic cell. A later
 change in the band that needs a multiplexer must take one from up to
 588.4 um away or build it from other spare gates.
 
-8 Not checked and open
+8 Release 2.0, the 150 MHz speed grade
+======================================
+
+Release 2.0 is a second hard macro of the same function, the level
+``sdu_150``, which closes clk at 150 MHz (6.667 ns) for a faster member of
+the chip family. It is built from the RTL to GDS by the same flow, with the
+constraints in ``constraints/sdu_150`` and the flow settings in
+``flow/sdu/grades/sdu_150.tcl``. Its RTL is release 1.0's with ECO 1's read
+bypass and its own IDCODE, patched in a copy of its own. ``make sdu150``
+builds its layout and views into ``build/sdu_150/views``. Release 1.3 stays
+the 120 MHz macro and is built as before. The interface specification,
+section 11, derives the grade's budgets and bounds for both macros.
+
+8.1 Against release 1.3
+-----------------------
+
+The die, the ports, their pin shapes and order and the five supply taps per
+rail equal release 1.3's, and the views of both carry the cell name ``sdu``.
+The chip therefore takes either macro in the same place, with the same
+floorplan, pin orders, TopMetal2 straps and instance. Everything inside the
+outline is laid out anew, and the table lists what differs.
+
+.. table:: Release 2.0 against release 1.3
+
+   ========================================  ==============================  ======================================
+   Item                                      Release 1.3                     Release 2.0
+   ========================================  ==============================  ======================================
+   level, make target                        ``sdu`` with ECO 1 to 3,        ``sdu_150``, ``make sdu150``
+                                             ``make eco3``
+   views                                     ``build/sdu_eco3/views``        ``build/sdu_150/views``
+   clk period, setup uncertainty             8.333 ns, 0.25 ns               6.667 ns, 0.20 ns
+   IDCODE                                    0x2534_9001                     0x1534_A001
+   part number, version                      0x5349, 0x2                     0x534A, 0x1
+   ``rst_n`` to the reset synchronizers      within 4.0 ns                   within 3.3 ns
+   SRAM clock lead, read registers, slow     0.57 ns at the worst register,  at least 1.0 ns at every register,
+                                             0.74 ns on average              1.158 ns at the worst (run 17)
+   clk insertion delay, slow and fast        1.914 ns, 0.773 ns              1.893 ns, 0.766 ns (run 17)
+   MBIST run on all 13 macros                145.4 us                        136.8 us
+   chain description                         that of releases 1.0 to 1.3     that of its own placement
+   ========================================  ==============================  ======================================
+
+The timing views (the three timing models, the parasitics, the netlist and
+the constraints of each mode) are the grade's own, and the chip closes its
+timing at 150 MHz with them. The port budgets of section 3 are the same in
+ns for both macros, the scan ports included in every mode, so the chip's
+side of every port keeps its budget. Inside the block less of the period is
+left, which the interface specification, section 11.2, lists. The chip
+balances its clk tree to the grade's own insertion delay, which the grade's
+sign-off run gives (run 17, table above). The SRAMs are clocked earlier against the read
+registers than in release 1.3, and that lead stays inside the block.
+
+The chains follow the grade's own placement, so its chain description
+differs from 1.3's and the scan patterns are generated from its netlist. The
+test sequences are those of release 1.3. The first scan clock edge must come
+at least 25 ns after the falling edge of ``tck`` that sets scan mode
+(interface specification, section 10.2), which every tester that follows the
+sequence already meets, and the grade's timing of scan mode rests on it. The
+grade carries spare-cell clusters of release 1.2's make-up, placed before
+the clock tree so that its spare flip-flops are ordinary leaves of it.
+
+8.2 Supply and power
+--------------------
+
+The supply pins are those of section 4, so the chip's TopMetal2 straps serve
+both macros. At 150 MHz the grade draws more. The table compares the two
+loads, each from the sign-off run's power and IR groups (run 17 for the
+grade), and the current of each VDD tap, summed below each tap strap by
+``scripts/tap_currents.py`` as in section 4.
+
+.. table:: Power and IR drop of both macros
+
+   ====================================  ==========================  ==========================
+   Load                                  Release 1.3 (run 11)        Release 2.0 (run 17)
+   ====================================  ==========================  ==========================
+   all-fail burst, power                 71.5 mW                     89.7 mW
+   parallel MBIST A pass, power          106.0 mW                    133.4 mW
+   IR drop, all-fail burst               0.169% (2.03 mV)            0.191% (2.29 mV)
+   IR drop, MBIST A pass                 0.160% (1.93 mV)            0.211% (2.53 mV)
+   ====================================  ==========================  ==========================
+
+.. table:: VDD tap currents of release 2.0 (run 17)
+
+   ====  ==========  =====================  =====================
+   Tap   VDD at x    all-fail burst         MBIST A pass
+   ====  ==========  =====================  =====================
+   1     454.1 um    13.67 mA               24.02 mA
+   2     1,274.9 um  16.55 mA               25.33 mA
+   3     2,141.3 um  14.44 mA               12.87 mA
+   4     2,962.1 um  16.52 mA               25.17 mA
+   5     3,828.5 um  13.52 mA               23.75 mA
+   all               74.71 mA               111.14 mA
+   ====  ==========  =====================  =====================
+
+At 1.25 times the heavier load, the MBIST A pass, the block's own drop is
+about 0.26% of the supply, well inside the locked 1.6% at the load's own
+power and the 2% of the Statement of Work at 1.25 times it.
+
+8.3 Telling the macros apart
+----------------------------
+
+Because either macro fits the same place, the chip tells them apart by
+IDCODE. After a TAP reset IDCODE is the instruction, and a DR scan of 32
+bits reads it (interface specification, sections 8.3 and 10.1). The part
+number in bits 27:12 is 0x5349 for the 120 MHz macro (releases 1.0 to 1.3)
+and 0x534A for the 150 MHz macro (release 2.0). Bits 31:28 give the revision
+of either die, counted for each macro on its own. A chip that sets its core
+clock from IDCODE runs clk above 120 MHz only with part number 0x534A.
+
+9 Not checked and open
 ======================
 
 These items were not checked or stay open; the README keeps the full list.
@@ -396,3 +510,5 @@ These items were not checked or stay open; the README keeps the full list.
 - In release 1.3 the south band between x of about 980 and 1,850 um has no
   unused multiplexer within 200 um, and parts of it no unused sg13g2_buf_4
   or tie-high (section 7.3).
+- Release 2.0's views carry the cell name ``sdu``, as release 1.3's do; a
+  chip library that held both macros at once would need one renamed.

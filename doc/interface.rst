@@ -28,7 +28,9 @@ The block has three clock domains, each with its own active-low reset.
    ======  ========  ========  ==========  =======================================
 
 The clocks are asynchronous to each other in functional use. In scan shift
-clk and pclk both run at 40 ns from one tester edge.
+clk and pclk both run at 40 ns from one tester edge. The 150 MHz speed grade,
+release 2.0, runs clk at 6.667 ns and is otherwise the same block (section
+11).
 
 2 Ports
 =======
@@ -75,8 +77,9 @@ lists the ports of the level ``sdu``.
 In the RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` drive
 only the clock gates' test enables. The tester drives and samples the scan
 ports with 40% of the clk period against clk: 16 ns in scan shift and 3.333 ns
-in the other modes. The chains are stitched into the netlist
-after placement, as the plan describes.
+in the other modes. The 150 MHz grade keeps both figures in ns (section
+11.2). The chains are stitched into the netlist after placement, as the plan
+describes.
 
 3 Shift compare
 ===============
@@ -543,7 +546,7 @@ in. The registers behave as follows.
    ============  ======  ======  ==========================  ===========  ==================
    Register      Length  Access  Capture-DR loads            Update-DR    Reset
    ============  ======  ======  ==========================  ===========  ==================
-   IDCODE        32      RO      0x2534_9001 (section 8.3)   none         constant
+   IDCODE        32      RO      IDCODE_VALUE (section 8.3)  none         constant
    SCAN_CTRL     1       RW      the update stage            bit 0        0
    MBIST_CTRL    15      RW      the update stage            bits 14:0    0
    MBIST_STATUS  16      RO      the MBIST controllers'      none         0 after ``rst_n``
@@ -584,21 +587,23 @@ fail flags of macros 8 to 12 keep the earlier run's values.
 8.3 IDCODE
 ----------
 
-IDCODE reads 0x2534_9001 in release 1.3 and has these fields:
+IDCODE reads 0x2534_9001 in release 1.3, the 120 MHz macro, and
+0x1534_A001 in release 2.0, the 150 MHz macro (section 11). Its fields are:
 
 .. table:: IDCODE fields
 
-   =====  =====================  ======
-   Bits   Field                  Value
-   =====  =====================  ======
-   31:28  version                0x2
-   27:12  part number            0x5349
-   11:1   manufacturer identity  0x000
-   0      fixed                  1
-   =====  =====================  ======
+   =====  =====================  ===========  ===========
+   Bits   Field                  Release 1.3  Release 2.0
+   =====  =====================  ===========  ===========
+   31:28  version                0x2          0x1
+   27:12  part number            0x5349       0x534A
+   11:1   manufacturer identity  0x000        0x000
+   0      fixed                  1            1
+   =====  =====================  ===========  ===========
 
-The version field tells revisions of the die apart. Each release reads the
-IDCODE given below.
+The part number tells the two macros apart, and the version field tells
+revisions of one macro's die apart. Each release reads the IDCODE given
+below.
 
 .. table:: IDCODE of each release
 
@@ -611,25 +616,35 @@ IDCODE given below.
    1.2      0x1534_9001  0x1      spare-cell clusters added, no change of function
    1.3      0x2534_9001  0x2      version field 0x2, set by tie connections in metal, no
                                   other change of function
+   2.0      0x1534_A001  0x1      150 MHz speed grade, a separate macro with its own timing
+                                  views, part number 0x534A (section 11)
    =======  ===========  =======  ============================================================
+
+Releases 1.0 to 1.3 are the 120 MHz macro and read part number 0x5349.
+Release 2.0 is the 150 MHz macro, laid out anew from the same RTL with its
+own timing views, and reads part number 0x534A. Each macro counts its
+versions on its own, so version 0x1 of part number 0x534A is the first die of
+the grade and not a revision of release 1.0. A test program identifies the
+macro by bits 27:12 and the revision of its die by bits 31:28. Only a part
+that reads part number 0x534A may run clk at 150 MHz.
 
 Releases 1.0, 1.1 and 1.2 cannot be told apart by IDCODE, because all three
 read 0x1534_9001. Release 1.0 differs from the two later ones only in the
 read data of the macros in scan mode, and 1.1 and 1.2 behave the same at
-every port and register. A test program that reads version 0x1 must
-therefore allow for any of the three.
+every port and register. A test program that reads version 0x1 with part
+number 0x5349 must therefore allow for any of the three.
 
 The value is the constant IDCODE_VALUE of the RTL package ``sdu_pkg``. It is
 not a parameter of the module ``sdu``, and no port or strap sets it, so chip
 integration cannot change it at instantiation. The manufacturer identity 0x000
-is a placeholder and not an assigned JEDEC code. From release 1.3 each
+is a placeholder and not an assigned JEDEC code. In release 1.3 each
 version bit is captured from a tie cell in the layout, so a later metal
-revision can change the version by moving one connection for each bit that
-changes (integration notes, section 7.2). A different part number or
-manufacturer identity needs the RTL constant changed, followed by a new
-synthesis and a new layout with its hand-off views. The testbench, the scan
-shift simulation and the capture test check the value that the layout under
-test must read.
+revision of the 120 MHz macro can change the version by moving one
+connection for each bit that changes (integration notes, section 7.2). A
+different part number or manufacturer identity needs the RTL constant
+changed, followed by a new synthesis and a new layout with its hand-off
+views, as release 2.0 has. The testbench, the scan shift simulation and the
+capture test check the value that the layout under test must read.
 
 8.4 MBIST status of each macro
 ------------------------------
@@ -866,6 +881,12 @@ Scan mode is entered as follows.
 6. The tester stops the functional clocks and drives clk and pclk at 40 ns
    from one tester edge.
 
+The first edge of the scan clocks must come at least 25 ns after the falling
+edge of ``tck`` in the Update-DR of step 3, which sets scan mode. Steps 5 and
+6 already give this interval, since the TAP reaches Run-Test/Idle only at the
+next rising edge of ``tck``, half a ``tck`` period later, and the scan clocks
+start after that. Section 11.4 bounds the delay of scan mode by it.
+
 Each pattern is then shifted and captured as follows, with L the length of
 the longest chain in the chain description (367 in the final layout).
 
@@ -951,3 +972,232 @@ values. Software re-arms the unit as follows.
    with ENABLE 1, and with CLEAR 1 where the counters start again.
 4. Restart the DMA at word 0 of that pattern, then the test controller at
    shift 0 of the same pattern.
+
+11 Speed grade at 150 MHz (release 2.0)
+=======================================
+
+Release 2.0 is a second hard macro of the block, the level ``sdu_150``, which
+runs clk at 150 MHz (6.667 ns) for a faster member of the chip family. Its
+function is that of release 1.3 (release 1.0 with the read bypass of section
+9.1), and its ports, registers, resets, modes and test sequences are those of
+sections 2 to 10. It differs from release 1.3 in the clk period, in the
+figures of this section that follow from it and in its IDCODE (section 8.3).
+Release 1.3 stays the 120 MHz macro.
+
+pclk, tck, the 40 ns scan shift clock, a setup uncertainty of 3% of each
+period and a hold uncertainty of 0.05 ns are kept. The port budgets are the
+wire and launch delays of the neighbouring partitions, which the grade does
+not change, so they stay in ns. Every other figure of the constraints that
+follows from the clk period is derived again below for both macros, and
+release 1.x keeps its own figures. Figures of release 2.0 marked as planned
+are the estimates that the layout was planned to; the grade's sign-off run
+(run 17) measured the figures given after each table.
+
+11.1 Core clock and read paths
+------------------------------
+
+The macro read paths set the grade's ceiling. Each store read and each log
+port A read runs from the macro's clock pin through its access time and the
+bypass multiplexer of section 9.1 into a read register next to the macro's
+pins. The table gives the core clock and the worst of these paths at the
+slow corner with the 5% derate, and the other macro paths that the macro's
+clock timing moves. The figures of release 1.3 are those of release 1.1 (run
+09), whose read paths 1.2 and 1.3 keep.
+
+.. table:: Core clock and macro paths
+
+   ================================================  =================  ==============================
+   Figure                                            Release 1.3        Release 2.0
+   ================================================  =================  ==============================
+   clk period                                        8.333 ns, 120 MHz  6.667 ns, 150 MHz
+   setup uncertainty, 3% of the period               0.25 ns            0.20 ns
+   hold uncertainty                                  0.05 ns            0.05 ns
+   macro access time, slow corner, 5% derate         6.93 ns            6.93 ns
+   read register setup time                          about 0.33 ns      about 0.33 ns
+   macro clock lead at the worst read register       0.57 ns            at least 1.0 ns, about 1.1 ns
+                                                                        planned
+   read setup slack, log port A                      +1.275 ns          +0.09 ns at a 1.0 ns lead,
+                                                                        +0.19 ns at 1.1 ns (planned)
+   read setup slack, store                           +1.324 ns          +0.14 ns at a 1.0 ns lead,
+                                                                        +0.24 ns at 1.1 ns (planned)
+   setup slack into the macros                       about +5 ns        about +2.9 ns at a 1.0 ns lead
+                                                                        (planned)
+   hold slack at the read registers, fast corner     +1.946 ns (store)  about +1.7 ns (planned)
+   ================================================  =================  ==============================
+
+The period is 1.666 ns shorter and the setup uncertainty 0.05 ns smaller, so
+with release 1.3's clock tree the read slacks would be -0.34 ns (log port A)
+and -0.29 ns (store). The access time, the multiplexer and the register
+setup are fixed, and the term that the layout can change is the time by
+which the macro's clock leads the read register, which adds to the read path
+in full. In release 2.0 every macro's clock pin must therefore lead each of
+its read registers by at least 1.0 ns at the slow corner, taking the
+register's early clock arrival against the macro's late one, as a setup
+check with the 5% derate sees them. About 1.1 ns is planned. The lead is built in the
+clock tree stage and measured register by register, after that stage and on
+the final layout, at both corners. A mean over the registers does not serve.
+In release 1.3 the macros lead their read registers by 0.74 ns on average,
+but the worst register's clock arrives at 1.792 ns against its macro's
+``A_CLK`` at 1.219 ns, a lead of 0.57 ns. The estimates take release 1.3's
+worst read slack to lie at that register, so a register that already had
+more lead gains less than the 0.43 ns of a 1.0 ns lead.
+
+Run 17 measured, at the slow corner on the extracted wires of the final
+layout, a least lead of 1.158 ns over the 672 read registers, read setup
+slacks of +0.238 ns (log port A, tap mode) and +0.407 ns (store), and
++2.112 ns of setup into the macros (+3.592 ns in release 1.3); at the fast
+corner, hold at the read registers of +1.659 ns (store) and +1.693 ns (log
+port A) and hold into the macros of +0.089 ns (+0.078 ns in release 1.3).
+
+The paths into the macros (address, write data and enables) start at
+registers and end at the macro's pins, so they give up the lead that the
+read paths gain. They have about 5 ns in hand at 120 MHz and keep about
++2.9 ns at 150 MHz with a 1.0 ns lead. Hold into the macros (+0.87 ns at the
+slow corner in release 1.3) gains the added lead, and hold at the read
+registers loses it, which leaves about +1.7 ns at the fast corner.
+
+11.2 Port budgets
+-----------------
+
+Each port budget counts from the mean arrival of its clock at the block's
+registers, for which the constraints take the register whose clock arrives
+nearest that mean as reference. The clock tree's insertion delay (for clk
+1.914 ns at the slow corner and 0.773 ns at the fast corner in release 1.3,
+integration notes, section 2) therefore lies outside every budget, and the
+chip balances its own tree against it. Counted from the clock port instead,
+an output of release 2.0 would lose the whole insertion delay, and 3.167 ns
+would shrink to about 1.25 ns.
+
+The path inside the block, from the pin to a register's data pin or from a
+register's clock pin to the pin, has the period less the budget and the
+setup uncertainty. The register's setup time or clock-to-output delay and
+the distance of its clock from the mean arrival come out of that time. The
+table gives it for both macros. The rows on clk apply in func, mbist and
+tap. In shift the chain, load, status and APB ports keep their budgets
+against the 40 ns shift clock, and the scan ports take 16 ns.
+
+.. table:: Port budgets and the time left inside the block
+
+   ===============================  ====  ==========  ========  ===========  ===========
+   Ports                            Dir   Clock       Budget    Left in 1.3  Left in 2.0
+   ===============================  ====  ==========  ========  ===========  ===========
+   ``chain_resp``, ``chain_shift``  in    clk         4.5 ns    3.583 ns     1.967 ns
+   ``load_valid``, ``load_data``    in    clk         3.7 ns    4.383 ns     2.767 ns
+   ``load_ready``, ``status_*``     out   clk         3.3 ns    4.783 ns     3.167 ns
+   ``scan_*``                       both  clk         3.333 ns  4.750 ns     3.134 ns
+   ``scan_*``, shift                both  clk, 40 ns  16.0 ns   22.8 ns      22.8 ns
+   ``apb_*``                        both  pclk        8.0 ns    11.4 ns      11.4 ns
+   ``tms``, ``tdi``                 in    tck         20.0 ns   28.5 ns      28.5 ns
+   ``tdo``                          out   tck         20.0 ns   3.5 ns       3.5 ns
+   ===============================  ====  ==========  ========  ===========  ===========
+
+``tdo`` is launched at the falling edge of ``tck``, so it has half the period
+before its budget. The scan ports keep 3.333 ns outside shift, 40% of the
+120 MHz period, like the other budgets in ns, so that the tester times them
+the same way for both macros. Taken as 40% of the grade's period the budget
+would be 2.667 ns, which would give the tester less time.
+
+11.3 Bounds of the constraints
+------------------------------
+
+The crossings between the asynchronous clocks and the paths from the reset
+pins are bounded by a maximum delay with clock latency ignored, and have no
+hold check. The table lists every such bound for both macros. Outside shift
+each crossing between clk and another clock is bounded by one clk period,
+the faster of the two. In shift, clk and pclk are timed as one synchronous
+pair at 40 ns, and the bounds against tck take the 40 ns shift clock.
+
+.. table:: Bounds with clock latency ignored
+
+   =======================================  ================  ===========  ===========  ====================================
+   Bound                                    Modes             Release 1.3  Release 2.0  Rule
+   =======================================  ================  ===========  ===========  ====================================
+   tck to clk, clk to tck                   func, mbist, tap  8.333 ns     6.667 ns     one clk period
+   tck to clk, clk to tck                   shift             40.0 ns      40.0 ns      one period of the shift clock
+   clk to pclk, pclk to clk                 func, mbist, tap  8.333 ns     6.667 ns     one clk period
+   tck to pclk, pclk to tck                 func, mbist, tap  20.0 ns      20.0 ns      one pclk period
+   tck to pclk, pclk to tck                 shift             40.0 ns      40.0 ns      one period of the shift clock
+   ``rst_n`` to its synchronizers           all               4.0 ns       3.3 ns       half a clk period, rounded down
+   ``preset_n`` to its synchronizers        all               8.0 ns       8.0 ns       the APB port budget
+   ``trst_n`` to the TAP                    all               20.0 ns      20.0 ns      the TAP port budget
+   scan mode to the clk domain              tap               8.333 ns     20.0 ns      1.3: the tck to clk bound;
+                                                                                        2.0: section 11.4
+   =======================================  ================  ===========  ===========  ====================================
+
+Half a clk period is 4.167 ns at 120 MHz and 3.333 ns at 150 MHz. Release
+1.x bounds ``rst_n`` by 4.0 ns and release 2.0 by 3.3 ns. Scan mode is timed
+only in tap, since func and mbist hold it at 0 and shift at 1 by case
+analysis.
+
+No bound is eased without a reason. The bounds that follow from the clk
+period tighten with it, those that stand for a port budget or for pclk and
+tck stay, and the scan port budgets stay in ns (section 11.2). The one bound
+that is eased is that of scan mode, from one clk period to 20 ns, because
+the scan test sequence gives scan mode that long before its first use
+(section 11.4).
+
+11.4 Scan-mode bound
+--------------------
+
+Scan mode is a static test control. The update stage of SCAN_CTRL, on
+``tck`` at the west end, drives the hold of the internal resets and the
+bypass select of every macro wrapper, as far as slice 3 at the east end. In
+release 1.3 the longest of these paths, in tap mode, reaches the reset and
+bypass pins of slice 3 in 6.370 ns plus a recovery time of 0.322 ns, through
+about 40 buffers that repair inserted, and meets the one-period bound of
+8.333 ns with 1.640 ns to spare. Under a bound of 6.667 ns it would fail by
+0.03 ns, and the path is already buffered, so repair has nothing left to
+gain.
+
+Scan mode has to settle only before the first clk edge that uses it, the
+first edge of the scan clocks. The sequence of section 10.2 gives it the
+time below, counted from the falling edge of ``tck`` at which scan mode is
+written, with ``tck`` at 50 ns.
+
+.. table:: Scan mode entry
+
+   ====================================================================  ==============
+   Event (section 10.2)                                                  Time
+   ====================================================================  ==============
+   falling edge of ``tck`` in Update-DR, scan mode is set (step 3)       0 ns
+   next rising edge of ``tck``, the TAP goes to Run-Test/Idle (step 5)   25 ns
+   first edge of the scan clocks (step 6)                                25 ns or later
+   ====================================================================  ==============
+
+Because the bound ignores clock latency, 5 ns of the 25 ns are kept for what
+it does not see, namely the insertion delay of the ``tck`` tree ahead of the
+scan-mode register (0.814 ns at the slow corner in release 1.3) and the
+placement of the scan clock edges against ``tck`` at the block's ports, by
+the tester and the chip's clock paths. The insertion delay of the block's
+clk tree only adds to the interval, and the recovery time at the reset pins
+is part of the timed path. The bound of release 2.0 is therefore 20 ns from
+the scan-mode register to every pin of the clk domain, and the spine is
+placed or routed to meet it. Release 1.x keeps one clk period, 8.333 ns, so
+its constraints keep their meaning. Functional clk edges that still come
+during steps 3 to 5 may capture values that are settling, and the chains
+overwrite every such flip-flop before the first capture.
+
+11.5 Run length, latency and rates
+----------------------------------
+
+The MBIST run length, the record latency and the controller's reaction are
+counted in clk cycles and keep their counts. The minimum reset lengths are
+counted in pclk and tck cycles and keep their times. The table gives the
+figures that change with the clk period.
+
+.. table:: Figures that follow from the clk period
+
+   ================================================  =====================  =====================
+   Figure                                            Release 1.3            Release 2.0
+   ================================================  =====================  =====================
+   MBIST A pass, 5,130 clk edges                     42.75 us               34.20 us
+   MBIST run on all 13 macros, START to both done    145.4 us, about        136.8 us, about
+                                                     17,440 clk cycles      20,520 clk cycles
+   record latency, 7 clk cycles                      58.3 ns                46.7 ns
+   response rate at one shift every 2 clk cycles     7.68 Gb/s              9.60 Gb/s
+   load rate at one beat a clk cycle                 15.36 Gb/s             19.20 Gb/s
+   ``rst_n`` minimum length, 4 pclk cycles (80 ns)   9.6 clk cycles         12 clk cycles
+   ================================================  =====================  =====================
+
+The B pass runs on pclk and takes 102.6 us in both. The MBIST run stays well
+under the limit of 40,000 clk cycles.

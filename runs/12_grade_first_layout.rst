@@ -11,7 +11,7 @@ with IDCODE 0x1534_A001, synthesized and laid out anew by the flow with the
 grade's settings: the constraint folder ``constraints/sdu_150/`` (clk at
 6.667 ns, 0.2 ns setup uncertainty, ``rst_n`` bound 3.3 ns, scan-mode bound
 20 ns) and ``flow/sdu/grades/sdu_150.tcl``. Both runs were made on the
-working tree on top of commit 3b13646, from synthesis to the final report,
+working tree on top of commit 835bd29, from synthesis to the final report,
 with the spare-cell clusters switched off by a trial settings file, since
 the stage that places them was not yet written. Figures are the flow's own
 timer on extracted wires, slack in ns.

@@ -10,8 +10,9 @@ Both runs build the grade from synthesis to views with every setting of
 ``flow/sdu/grades/sdu_150.tcl``: the macro lead of 1.1 ns, the read
 registers' D nets kept from repair, repeaters every 500 um, and now the
 spare-cell clusters placed with the logic. Run 14 was made on the working
-tree on top of commit c918328, run 15 on top of commit a848391, which added
-the rule of its section 3. Figures are the flow's own timer on extracted
+tree on top of commit c918328, run 15 on the working tree on top of commit
+a8ad52a with the stitch rule of its section 2, which commit a848391 then
+took in. Figures are the flow's own timer on extracted
 wires, slack in ns, unless a line names the sign-off command.
 
 1 Spare cells before the clock tree

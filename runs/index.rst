@@ -29,6 +29,12 @@ that decided something.
    09    3f22a24   ECO 1        +1.275   0      +0.079   0         0      33,394, 58.6%     09_eco1
    10    84ff5f9   ECO 2        +1.274   0      +0.078   0         0      34,705, 59.0%     10_eco2
    11    d21de13   ECO 3        +1.274   0      +0.078   0         0      34,705, 59.0%     11_eco3
+   12    835bd29   150, final   -0.020   -0.04  +0.093   0         0      34,985, 58.7%     12_grade_first_layout
+   13    835bd29   150, final   +0.188   0      +0.064   0         0      35,219, 58.8%     12_grade_first_layout
+   14    c918328   150, final   +0.238   0      +0.091   0         0      37,852, 59.4%     14_grade_spares
+   15    a8ad52a   150, final   +0.238   0      +0.089   0         0      37,692, 59.4%     14_grade_spares
+   16    fbeea31   sign-off     +0.258   0      +0.088   0         -      37,692, 59.4%     16_grade_signoff
+   17    add7339   sign-off     +0.258   0      +0.088   0         0      37,693, 59.4%     16_grade_signoff
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
@@ -43,3 +49,14 @@ and tie cells.
 Run 11 is ECO 3 on run 10's routed database (release 1.3), a metal-only
 change with no repair; its overflow is that of the global route of the 18
 changed nets with every other net held.
+Runs 12 to 16 are the 150 MHz grade (level ``sdu_150``), laid out from its
+own synthesis with the grade's settings; their slack is the worst over the
+four modes at 6.667 ns. Runs 12 to 15 were made on the working tree on top
+of the commit named, runs 12 and 13 without the spare cells, and their
+cells and utilization are those of the clock tree stage. Run 16 is ``make
+signoff-record`` on a clean checkout of all five configurations, which
+compared releases 1.0 to 1.3 with their records; its grade layout is run
+15's with the spare cells' supply pins joined, and its sign-off run of the
+grade failed one antenna net and was stopped before its DRC ended (slack
+from the sign-off command's timing groups). Run 17 is the grade's sign-off
+run with its antenna stage, the sign-off of release 2.0.
