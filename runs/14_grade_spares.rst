@@ -24,7 +24,7 @@ are stitched and the cells are legalized (``flow/sdu/spares.tcl`` on
 came out unchanged). Every existing cell is locked while the 1,311 new ones
 (897 spare cells, 414 ties) take sites, and the stage stops if one moved.
 Each cluster's two flip-flops go onto the clk or pclk port net that most of
-its eight nearest registers use (132 on clk, 6 on pclk), so that the tree
+its eight nearest registers use (134 on clk, 4 on pclk), so that the tree
 builder hangs them on its leaves like any other register; the clock tree
 stage then keeps them from repair. Port buffers keep 10 um clear of spare
 cells, where ECO 2 kept 5 um: in a first trial the hold repair after the

@@ -30,7 +30,9 @@ each with its record:
    SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS sdu_eco3: 31 passed; not applicable: rebuilt, levels, faults
 
-The grade's sign-off run passed every group but one:
+Every own check of the five layouts passed, the grade's included (65 of
+66 steps, 10,709 s with the machine shared). The grade's sign-off run
+passed every group that ended but one:
 
 ::
 
@@ -91,7 +93,12 @@ grade's configuration and both power loads, gave:
 and recorded its figures (``runs/signoff.csv``, commit 3bbf868). The MBIST
 load (``-D load=mbist --only power,ir``) passed power and IR. The frozen
 check holds the die, ports, pin shapes and pin order of release 1.3's final
-DEF; the goals are the locked bench figures and die area. The sign-off
+DEF; the goals are the locked bench figures and die area.
+
+On commit 3bbf868, which holds the recorded rows, the sign-off command
+with ``--release`` on the same layout gave ``SIGNOFF PASS sdu_150: 31
+passed; not applicable: rebuilt, levels, faults`` in 16 minutes, its record
+check comparing 23 figures. Release 2.0 is commit 3bbf868. The sign-off
 command's period figure of ``sdu_150`` reads 6.667 ns, and its bench ran at
 that period (MBIST 20,550 cycles, at most 39,999).
 
@@ -166,7 +173,47 @@ MBIST A pass), and the IR drop stays well under the locked 1.6%.
 4 Own checks of the grade
 =========================
 
-@OWN@
+``make signoff-record`` then ran the grade's own checks on the final
+layout; all 16 passed (18 of 18 steps with the two sign-off steps, 6,407 s
+for the whole run).
+
+.. table:: Own checks of the grade, run 17
+
+   ==========================  ======  ================================================
+   Step                        Result  Figures
+   ==========================  ======  ================================================
+   spare cells                 PASS    69 clusters, 1,311 cells, every kind within
+                                       194.5 um of each of 36,382 logic cells; start
+                                       items not applicable
+   spare check faults          PASS    moved cell, open input and 9-load tie fail
+   macro lead                  PASS    672 read registers of 13 macros, least early
+                                       lead 1.158 ns against 1.0 ns
+   macro lead faults           PASS    short lead, missing register, unparsed line
+                                       and missing report fail
+   scan chains                 PASS    16 chains, spread 1, 113 lockup latches, 138
+                                       spare flip-flops skipped
+   scan shift                  PASS    16 chains at 6.667 ns, IDCODE 0x1534_A001;
+                                       scan clocks 50.726 ns after scan mode
+   scan capture                PASS    5,864 of 5,864 flops in 64 patterns, 0
+                                       unknown, 18 of 18 read ports via the bypass
+   bench on the netlist        PASS    tap_regs and mbist at 6.667 ns, MBIST 20,550
+                                       cycles
+   timing model                PASS    4 of 4 cases within 0.030 ns
+   views against 1.3           PASS    pin orders and 387 LEF pins equal; antenna
+                                       figures of 348 pins differ
+   four-state reset            PASS    932 checks at 6.667 ns
+   bench from a random state   PASS    18 of 18 at 6.667 ns
+   clock period faults         PASS    9 of 9 cases as expected
+   floorplan                   PASS    outline, macros, pins, taps, 0 supply pins
+                                       off the grid
+   mode register faults        PASS    committed constraints read clean, a missing
+                                       register stops them
+   TopMetal2                   PASS    0 shapes
+   ==========================  ======  ================================================
+
+The scan-mode spine meets its 20 ns bound with 5.92 ns to spare on the
+bypass select and 12.09 ns on the reset pins (run 15's layout, tap mode,
+slow corner; run 17's differs by one diode).
 
 5 Not checked
 =============

@@ -6,7 +6,9 @@ and this block compares each shift's responses with an expected value and a
 mask from a double-buffered SRAM store, counts fails per chain, logs each
 failing shift as a 160-bit record in SRAM for readout over APB, and locates
 blocked chains. It has a TAP, full scan and MBIST on its 13 SRAM macros, and
-is hardened as one flat level, `sdu`, in IHP SG13G2 at 120 MHz.
+is hardened as one flat level, `sdu`, in IHP SG13G2 at 120 MHz, and as a
+second macro of the same function at 150 MHz, the speed grade `sdu_150`
+(release 2.0).
 
 ![Routed block](doc/images/sdu_layout.png)
 
@@ -21,39 +23,114 @@ release 1.3 uses five of them to set the IDCODE version to 0x2 in metal
 (`doc/images/sdu_eco1_cells.png`, `doc/images/sdu_eco2_spares.png`,
 `doc/images/sdu_eco3_connections.png`).
 
+![Routed block of the 150 MHz grade](doc/images/sdu_150_layout.png)
+
+Release 2.0, the 150 MHz grade, is laid out anew from the same RTL in the
+same die, with the same ports, pins and supply taps, so that the chip takes
+either macro in the same place. Its SRAMs are clocked at least 1.0 ns ahead
+of each of their read registers, and its spare-cell clusters are placed
+with the logic before the clock tree.
+
 ## Targets and results
 
-Figures are those of release 1.3, from `make signoff-record` on a clean
-checkout of commit d21de13 (sign-off run 11, `runs/11_eco3.rst`), unless
-the row names another source. Release 1.2's figures are in
-`runs/10_eco2.rst`, release 1.1's in `runs/09_eco1.rst` and release 1.0's in
-`runs/08_release.rst`. Slack is the worst over all four modes (func, shift,
-mbist, tap).
+The release 1.3 column gives the figures of the 120 MHz macro from `make
+signoff-record` on a clean checkout of commit d21de13 (sign-off run 11,
+`runs/11_eco3.rst`), unless the row names another source; run 16 rebuilt
+releases 1.0 to 1.3 to the same layouts and compared them with their
+records again. The release 2.0 column gives the 150 MHz grade's figures from
+the sign-off run 17 (`runs/16_grade_signoff.rst`), `make signoff-record`
+with the grade's configuration on a clean checkout of commit add7339.
+Release 1.2's figures are in `runs/10_eco2.rst`, release 1.1's in
+`runs/09_eco1.rst` and release 1.0's in `runs/08_release.rst`. Slack is the
+worst over all four modes (func, shift, mbist, tap).
 
-| Target (Statement of Work) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns | setup slack +1.292 ns | run 11 |
-| Hold at the fast corner | 0 ns | hold slack +0.076 ns | run 11 |
-| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | run 11 |
-| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 ns) | as SDC | sdc and constrained pass | run 11 |
-| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | run 11, floorplan check |
-| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.3 pins equal to 1.2, 1.1 and 1.0 | run 11 |
-| Nothing on TopMetal2 | 0 shapes | 0 shapes | TopMetal2 check, run 11 |
-| Five supply taps per rail on TopMetal1 | 5 | 5 per rail | floorplan check |
-| Static IR drop, all-fail burst | 1.6% | 0.169% (2.03 mV at 71.5 mW) | run 11 |
-| Static IR drop, parallel MBIST A pass | 1.6% | 0.160% (1.93 mV at 106.0 mW) | run 11 |
-| Size | about 30,000 cells | 25,330 in the reference netlist, 34,705 placed (897 spare cells and 414 ties among them, 5 and 4 of them used by 1.3) | run 11 |
-| Sustained rate | 2.0 clocks per shift | 2.000 | bench workload, run 11 |
-| Fail records in an all-fail burst | 1.0 per shift | 1.000 | bench workload, run 11 |
-| Latency, chain pin to FIFO | 7 cycles | 7 | bench workload, run 11 |
-| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | bench mbist, run 11 |
-| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0; 138 unused spare flip-flops off the chains; description equal to 1.2's | scan chain check, run 11 |
-| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | run 11 |
-| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | run 11, CI |
-| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | run 11 |
-| Spare cells for metal-only changes (release 1.2) | each kind within 200 um of every logic cell | 69 clusters, 193.9 um at most in 1.2; after 1.3 the unused mux2, buf4 and tie-high reach 588.4, 285.8 and 285.3 um in the south band (open) | spare-cell check, runs 10 and 11 |
-| IDCODE of release 1.3 | 0x2534_9001, version bits set in metal | reads 0x2534_9001; each version bit from one tie connection; a moved tie reads 0x3534_9001 | IDCODE cases, gatesim, run 11 |
-| Metal-only change (release 1.3) | no cell added, removed, moved or resized; Via3 and above, base layers unchanged; nets rerouted = change list | 0, 0, 0, 0; 14 of 14 frozen items; 18 of 18 nets | frozen, run 11 |
+| Target (Statement of Work) | Limit | Release 1.3, 120 MHz | Release 2.0, 150 MHz | Source |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns (1.3), 6.667 ns (2.0) | setup slack +1.292 ns | setup slack +0.258 ns | runs 11, 17 |
+| Hold at the fast corner | 0 ns | hold slack +0.076 ns | hold slack +0.088 ns | runs 11, 17 |
+| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | slack positive in every mode | runs 11, 17 |
+| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 and 3.333 ns) | as SDC | sdc and constrained pass | sdc and constrained pass, the same budgets in ns | runs 11, 17 |
+| SRAM clock ahead of each read register, slow corner (grade) | 1.0 ns | 0.57 ns at the worst register | 1.158 ns at the worst of 672 registers | macro lead check, run 17 |
+| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | the same die, 54.56% at the floorplan | runs 11, 17, floorplan check |
+| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.3 pins equal to 1.2, 1.1 and 1.0 | floorplan check passes; ports, pins, pin order and outline equal 1.3's (frozen, 4 of 4; 387 LEF pins) | runs 11, 17 |
+| Nothing on TopMetal2 | 0 shapes | 0 shapes | 0 shapes | TopMetal2 check, runs 11, 17 |
+| Five supply taps per rail on TopMetal1 | 5 | 5 per rail | 5 per rail, at the same places | floorplan check |
+| Static IR drop, all-fail burst | 1.6% | 0.169% (2.03 mV at 71.5 mW) | 0.191% (2.29 mV at 89.7 mW) | runs 11, 17 |
+| Static IR drop, parallel MBIST A pass | 1.6% | 0.160% (1.93 mV at 106.0 mW) | 0.211% (2.53 mV at 133.4 mW) | runs 11, 17 |
+| Size | about 30,000 cells | 25,330 in the reference netlist, 34,705 placed (897 spare cells and 414 ties among them, 5 and 4 of them used by 1.3) | 25,273 synthesized, 37,693 placed (897 spare cells and 414 ties among them) | runs 11, 17 |
+| Sustained rate | 2.0 clocks per shift | 2.000 | 2.000 | bench workload, runs 11, 17 |
+| Fail records in an all-fail burst | 1.0 per shift | 1.000 | 1.000 | bench workload, runs 11, 17 |
+| Latency, chain pin to FIFO | 7 cycles | 7 | 7 | bench workload, runs 11, 17 |
+| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | 20,550 at 150 MHz on the RTL and on the final netlist | bench mbist, netlist bench, runs 11, 17 |
+| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0; 138 unused spare flip-flops off the chains; description equal to 1.2's | 16, 366 to 367 flops, 113 lockup latches, its own description; 138 spare flip-flops off the chains; no chain ends on a read register | scan chain check, runs 11, 17 |
+| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains at the grade's period; 5,864 of 5,864 flops, 0 unknown, 0 mismatches, 18 of 18 read ports covered | runs 11, 17 |
+| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | 18 of 18 at 6.667 ns; each run states its period and fails at 8.333 ns | runs 11, 17, CI |
+| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | DRC (main and extra rules), LVS and antennas pass | runs 11, 17 |
+| Spare cells for metal-only changes | each kind within 200 um of every logic cell | 69 clusters, 193.9 um at most in 1.2; after 1.3 the unused mux2, buf4 and tie-high reach 588.4, 285.8 and 285.3 um in the south band (open) | 69 clusters placed with the logic, 194.5 um at most | spare-cell check, runs 10, 11, 17 |
+| IDCODE | 0x2534_9001 (1.3), 0x1534_A001 (2.0) | reads 0x2534_9001; each version bit from one tie connection; a moved tie reads 0x3534_9001 | reads 0x1534_A001 (part number 0x534A) | IDCODE cases, gatesim, scan shift, runs 11, 17 |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; Via3 and above, base layers unchanged; nets rerouted = change list | 0, 0, 0, 0; 14 of 14 frozen items; 18 of 18 nets | not applicable | frozen, run 11 |
+
+## Release 2.0, the 150 MHz grade
+
+Release 2.0 is commit 3bbf868. It is the speed grade `sdu_150`: a second
+macro of the function of release 1.3 (release 1.0's RTL with ECO 1's
+scan-mode read bypass) that closes clk at 150 MHz (6.667 ns) at the slow
+corner, built from RTL to GDS by the same flow with the grade's settings
+(`constraints/sdu_150/`, `flow/sdu/grades/sdu_150.tcl`), and signed off as
+the level `sdu_150` (`signoff/sdu_150.toml`, locked limits
+`signoff/sdu_150.limits.toml`). `make sdu150` builds it and its hand-off
+views (`build/sdu_150/views`: GDS, LEF, Liberty at slow, typical and fast,
+scan-inserted netlist and chain description, pin orders, constraints of
+each mode, spare-cell map). Release 1.3 stays the 120 MHz macro.
+
+What differs from release 1.3:
+
+- Timing: clk at 6.667 ns with 0.2 ns setup uncertainty; pclk, tck, scan
+  shift, the port budgets in ns and the 50 ps hold uncertainty are those of
+  1.3. The `rst_n` bound is 3.3 ns, the crossings with clk are bounded by
+  one clk period of the grade, and the scan-mode spine by 20 ns, derived
+  from the scan test sequence (interface specification, section 11).
+- Each SRAM's clock leads each of its 672 read registers by at least 1.0 ns
+  at the slow corner (1.158 ns at the worst), built in the clock tree
+  stage with buffers behind the read clock gates.
+- IDCODE 0x1534_A001 (part number 0x534A, version 0x1), which tells the
+  chip which macro it holds.
+- Power at 150 MHz: 89.7 mW (71.5 mW in 1.3) in the all-fail burst and 133.4 mW (106.0 mW) in the MBIST
+  A pass.
+- Its own placement: chains, chain description, clock tree, and spare-cell
+  clusters of release 1.2's make-up placed with the logic before the tree.
+- The same die, ports, pin shapes and order and five supply taps per rail,
+  held by the sign-off command's frozen check against 1.3's layout and by
+  `make sdu150-views` against 1.3's LEF pins.
+
+It rests on the sign-off run 17 (`runs/16_grade_signoff.rst`): `make
+signoff-record` with `SIGNOFF_CONFIGS=sdu_150` on a clean checkout of commit
+add7339, which rebuilt releases 1.0 to 1.3 and the grade, gave
+
+    SIGNOFF PASS sdu_150: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the MBIST load passing power and IR and all 16 own checks of the grade
+passing, and recorded its figures (rows in runs/signoff.csv, commit
+3bbf868). On the commit that holds the rows, the sign-off command with
+`--release` gave, in 16 minutes, with the record compared (23 of 23
+figures)
+
+    SIGNOFF PASS sdu_150: 31 passed; not applicable: rebuilt, levels, faults
+
+Run 16, `make signoff-record` on a clean checkout of commit fbeea31, rebuilt
+releases 1.0 to 1.3 to the same DEFs as before (md5 equal) and compared
+each with its record, with both power loads:
+
+    SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+Its run of the grade failed the antenna check on one net, which the grade's
+antenna stage now mends, and was stopped before its DRC ended; every own
+check of the five layouts passed (65 of 66 steps, 10,709 s).
+
+Nothing is pending: `signoff/pending` and `tb/pending` do not exist.
 
 ## Release 1.3
 
@@ -166,8 +243,8 @@ Closed:
   specification gives the full register map, the TAP and MBIST registers,
   the run length of each MBIST pass, the test sequences and the read bypass
   of release 1.1. Every review finding, R1 to R8, C1 to C6, E1 to E5 of
-  ECO 1, S1 to S4 of ECO 2 and T1 to T5 of ECO 3, is covered by a named
-  bench run or check.
+  ECO 1, S1 to S4 of ECO 2, T1 to T5 of ECO 3 and G1 to G5 of the 150 MHz
+  grade, is covered by a named bench run or check.
 - RTL of every unit at full size, a reference model and a twelve-run
   self-checking testbench, also run from a random register state.
 - Scan enable is timed in the shift mode at 25 MHz and built as a spine with
@@ -203,11 +280,57 @@ Closed:
   `tests/idcode/idcode_cases.sh` reads 0x2534_9001 on 1.3, fails with 1.2's
   value, and reads 0x3534_9001 once a version tie is moved. The spare-cell
   map and check mark and count the spares that 1.3 took.
+- The 150 MHz grade (release 2.0) from RTL to GDS by the same flow and
+  constraints with its own settings files, releases 1.0 to 1.3 rebuilding to
+  the same synthesized netlist and DEFs (run 16). Its SRAM clock lead is
+  built in the clock tree stage and reported for every read register at
+  both corners (`make sdu150-macro-lead`, with faulty reports failing in
+  `make sdu150-macro-lead-faults`); its spare cells are placed before the
+  tree; no chain ends on a read register; OpenROAD's antenna check guides
+  diodes after routing. Every period-derived figure of the constraints is
+  derived again for the grade (interface specification, section 11), and
+  the scan-mode bound of 20 ns rests on the scan test sequence, which the
+  scan shift simulation measures (50.7 ns from the write of scan mode to
+  the first scan clock edge, against 25 ns). The project's simulations read
+  the grade's design description, state the period that the bench printed
+  and fail at 8.333 ns (`make sdu150-clock-period-faults`). The mode register
+  patterns stop the constraints when they match other than their registers
+  (`make sdu150-sdc-faults`).
+- The grade's bench patch: a load beat taken at the last clk edge before
+  `rst_n` falls is dropped by the unit, and the model no longer takes it
+  after its reset (`eco/sdu_150/tb_reset.patch`); at 6.667 ns the rst_core
+  run met that edge and failed before the patch.
 - Flow from RTL to GDS and hand-off views in about five minutes, ECO 1 in
-  two and a half more, ECO 2 in about four and ECO 3 in about three, with
-  timing models checked against flat timing (`make model-check`).
+  two and a half more, ECO 2 in about four, ECO 3 in about three and the
+  150 MHz grade in about six, with timing models checked against flat timing
+  (`make model-check`, `make sdu150-timing-model`).
 
 Open:
+
+- CI misses its 20-minute aim: 1,373 s alone on a clean clone of 821ac2f
+  (38 steps), 173 s over; release 1.3's 1,236 s was 36 s over. The grade's
+  RTL checks, flow to placement, equivalence and early sign-off run in the
+  background; the longest step is ECO 1's layout (474 s), which the others
+  wait for.
+
+- The released benches of 1.x share the load-beat race that the grade's
+  bench patch mends: a run whose `rst_n` falls within half a clk period
+  after a load transfer fails. Releases 1.0 to 1.3 pass all their runs at
+  8.333 ns, where the benches' reset times fall later in the cycle. A second
+  race, an edge that coincides with the fall of `rst_n`, fails the rst_min
+  run at 7.0 ns (seed 5) and 9.0 ns (seed 9), periods that no release uses;
+  it is not mended.
+- The sign-off command's RTL check of the grade rests 20 of its 21,784
+  compare points (the slices' `fail_popcount` registers) on 20,000 random
+  cycles rather than a proof, as for release 1.1.
+- The scan-mode pattern suffixes: `constraints/test_controls.sdc` still
+  names the mode registers with their cell-name suffixes. A pattern without
+  them made synthesis rename `u_tap.scan_mode` in release 1.0's netlist, so
+  the suffixes stay and the constraints stop when a pattern misses.
+- The layout tool's antenna check leaves out an SRAM pin's own metal; the
+  grade takes OpenROAD's check after routing to place diodes, releases 1.0
+  to 1.3 keep their layouts, which the sign-off command's antenna check
+  passed.
 
 - Two of the 30 mutants over all modules and one of the 20 in control logic
   survive on the patched RTL (28 of 30 and 19 of 20 pass the bars). Each has
@@ -261,10 +384,10 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking top-level testbench |
 | `tests/` | scan shift, capture, four-state reset and timing-model testbenches; IDCODE cases; faulty-input cases of the spare-cell, scan and reference checks |
-| `constraints/` | SDC for the modes func, shift, mbist and tap |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing, ECO and view scripts |
-| `mk/` | make includes of the timing model check, ECO 1, ECO 2, ECO 3 and its reference netlist, and the spare-cell check |
-| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description (also used by ECO 2); `eco/eco3/`: ECO 3's patches, design description and change list |
+| `constraints/` | SDC for the modes func, shift, mbist and tap; `constraints/sdu_150/`: the 150 MHz grade's mode files and figures |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, ECO and view scripts; `flow/sdu/grades/`: settings of the 150 MHz grade |
+| `mk/` | make includes of the timing model check, ECO 1, ECO 2, ECO 3 and its reference netlist, the spare-cell check and the 150 MHz grade |
+| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description (also used by ECO 2); `eco/eco3/`: ECO 3's patches, design description and change list; `eco/sdu_150/`: the 150 MHz grade's IDCODE and bench patches and design description |
 | `scripts/` | the project's own checks and the CI and sign-off drivers |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review and integration notes |
@@ -277,13 +400,17 @@ The design builds from this checkout and the installed tools. `make layout`
 runs synthesis through GDS and the hand-off views of release 1.0, `make
 eco1` applies ECO 1 to that routed database and writes release 1.1's GDS and
 views, `make eco2` applies ECO 2 to release 1.1's and writes release 1.2's
-with the spare-cell map, and `make eco3` applies ECO 3's change list to
-release 1.2's and writes release 1.3's. `make signoff` rebuilds all four and
-runs the sign-off command on `sdu`, `sdu_eco1`, `sdu_eco2` and `sdu_eco3`
-with both power loads, comparing each with its record, and the project's own
-checks of each layout. `make signoff-record` does the same and records the
-figures of `sdu_eco3`, and `make release` takes the release bars. The
-landing test is `make ci` (called by `.ci/run`), which took 1,236 s (20.6
-minutes) alone on a clean clone of 74474a3, 32 steps. The sign-off command
-`signoff` is a tool the project needs; only its verdict SIGNOFF PASS signs
-the design off. `tools/README.rst` lists the tools and their versions.
+with the spare-cell map, `make eco3` applies ECO 3's change list to release
+1.2's and writes release 1.3's, and `make sdu150` builds the 150 MHz grade
+from its RTL to GDS and views (release 2.0). `make signoff` rebuilds all
+five and runs the sign-off command on `sdu_150`, `sdu`, `sdu_eco1`,
+`sdu_eco2` and `sdu_eco3`, three at a time, with both power loads,
+comparing each with its record, and the project's own checks of each
+layout; `SIGNOFF_CONFIGS` may name a subset. `make signoff-record` does the
+same and records the figures of `sdu_150`, and `make release` takes the
+release bars. The landing test is `make ci` (called by `.ci/run`), which
+took 1,373 s (22.9 minutes) alone on a clean clone of 821ac2f, 38 steps,
+over its 20-minute aim (listed as open). The
+sign-off command `signoff` is a tool the project needs; only its verdict
+SIGNOFF PASS signs the design off. `tools/README.rst` lists the tools and
+their versions.
