@@ -95,8 +95,8 @@ What differs from release 1.3:
   stage with buffers behind the read clock gates.
 - IDCODE 0x1534_A001 (part number 0x534A, version 0x1), which tells the
   chip which macro it holds.
-- Power at 150 MHz: 89.7 mW (71.5 mW in 1.3) in the all-fail burst and 133.4 mW (106.0 mW) in the MBIST
-  A pass.
+- Power at 150 MHz: 89.7 mW (71.5 mW in 1.3) in the all-fail burst and
+  133.4 mW (106.0 mW) in the MBIST A pass, IR drop 0.191% and 0.211%.
 - Its own placement: chains, chain description, clock tree, and spare-cell
   clusters of release 1.2's make-up placed with the logic before the tree.
 - The same die, ports, pin shapes and order and five supply taps per rail,
@@ -312,7 +312,6 @@ Open:
   RTL checks, flow to placement, equivalence and early sign-off run in the
   background; the longest step is ECO 1's layout (474 s), which the others
   wait for.
-
 - The released benches of 1.x share the load-beat race that the grade's
   bench patch mends: a run whose `rst_n` falls within half a clk period
   after a load transfer fails. Releases 1.0 to 1.3 pass all their runs at
@@ -331,7 +330,6 @@ Open:
   grade takes OpenROAD's check after routing to place diodes, releases 1.0
   to 1.3 keep their layouts, which the sign-off command's antenna check
   passed.
-
 - Two of the 30 mutants over all modules and one of the 20 in control logic
   survive on the patched RTL (28 of 30 and 19 of 20 pass the bars). Each has
   a reason why no port or no short test can show it:
