@@ -96,9 +96,11 @@ A strobe is taken when the unit is armed (CTRL.ENABLE is 1), MBIST mode is
 off and the clk domain is out of reset. Any other strobe is dropped. A strobe
 whose previous edge also had ``chain_shift`` high is dropped, so in a run of
 consecutive high cycles only the first is taken. A strobe at the edge at which
-the bridge performs the write that arms the unit is dropped. Dropped
-strobes are counted in DROPPED_STROBES, except those during ``rst_n``, which
-no counter can see.
+the bridge performs the write that arms the unit is dropped. A strobe at or
+after the edge at which the bridge performs a write of ENABLE 0 is dropped
+too. Dropped strobes are counted in DROPPED_STROBES, except those during
+``rst_n`` and at the first three clk edges after it rises, which no counter
+can see.
 
 3.2 Store
 ---------
@@ -134,19 +136,24 @@ patterns up to 16,384 discards words and is never taken for one that runs
 ahead. A half is therefore refilled only after every strobe of its previous
 pattern has passed and every word of that pattern has been transferred or
 discarded. ``load_ready`` looks two beats ahead, so near that limit it may
-fall up to two beats early.
+fall up to two beats early. After the edge at which the bridge performs a
+write of ENABLE 0, ``load_ready`` and ``status_log_full`` change at the next
+edge, and beats transferred at those two edges are discarded but advance the
+load position.
 
 ``status_store_ready`` is high while the unit is armed and either at least 6
 words from the read position on are loaded, less a strobe taken in the same
-cycle (a word written in a cycle counts from the next), or every word up to the end of the
-final pattern is loaded. The final pattern is START_PATTERN+TEST_PATTERNS-1
-when TEST_PATTERNS is not 0, and must not pass pattern number 0x7FFF (use 0
-for a test that does). The margin of 6 words covers one strobe inside
-the unit and the controller's reaction time (section 3.6), so a controller
-that obeys the flag never causes an underrun. Because the load runs at most
-one pattern ahead, a pattern of fewer than 6 shifts can hold the flag low
-until the final pattern is loaded. Tests of more than two patterns therefore
-use patterns of at least 6 shifts.
+cycle (a word written in a cycle counts from the next), or every word up to
+the end of the final pattern is loaded. The final pattern is the last of
+TEST_PATTERNS patterns from START_PATTERN, START_PATTERN+TEST_PATTERNS-1
+modulo 2^15, when TEST_PATTERNS is not 0. With TEST_PATTERNS 0 the flag needs
+6 words loaded up to the last shift, so a test that is to end sets
+TEST_PATTERNS. After the last strobe of the final pattern the flag is free.
+The margin of 6 words covers one strobe inside the unit and the controller's
+reaction time (section 3.6), so a controller that obeys the flag never causes
+an underrun. Because the load runs at most one pattern ahead, a pattern of
+fewer than 6 shifts can hold the flag low until the final pattern is loaded.
+Tests of more than two patterns therefore use patterns of at least 6 shifts.
 
 3.3 Compare and record
 ----------------------
@@ -195,8 +202,8 @@ enters the FIFO and ``status_fail`` rises at the edge of cycle 7, so the
 latency is 7 cycles. It does not depend on traffic.
 
 The unit takes one strobe every two clk cycles indefinitely, with one fail
-record for each strobe, provided the DMA transfers a beat in every cycle and
-software drains the log fast enough.
+record for each strobe, for patterns of 8 shifts or more, provided the DMA
+transfers a beat in every cycle and software drains the log fast enough.
 
 3.5 Log
 -------
@@ -213,7 +220,9 @@ the log is reset are discarded and not counted.
 The chip's test controller samples ``status_log_full`` and
 ``status_store_ready`` at clk edges. It may still send at most 4 strobes after
 the first edge at which either flag shows a halt at the pin (log full high or
-store ready low), and sends none after that until the flag clears.
+store ready low), besides one sampled at that edge, and sends none after that
+until the flag clears. A controller that starts while a flag shows a halt
+sends its first strobe once the flag has cleared.
 
 ``status_log_full`` is high while the free entries of the log are at most 16,
 and also while the unit is disarmed, in MBIST mode, or while the log or the
@@ -242,9 +251,9 @@ A controller that halts on the flag as stated never loses a record.
 The locator has LOCATOR_CHANNELS channels (16 as built, from 16 to 64 by
 the parameter), LOCATOR_CHANNELS/4 in each slice. Channel c belongs to slice s = c div M with j = c mod M, where M =
 LOCATOR_CHANNELS/4. In pass g (LOC_CTRL.PASS) it watches chain 32s + j + gM.
-Where j + gM is 32 or more, the channel is unused in that pass: it records
-nothing and reports itself unused. A sweep of all 128 chains takes
-ceil(32/M) passes (8 at 16 channels, 4 at 32).
+Where j + gM is 32 or more, the channel is unused in that pass and reports
+itself unused. A sweep of all 128 chains takes ceil(32/M) passes (8 at 16
+channels, 4 at 32).
 
 Setting LOC_CTRL.ENABLE from 0 to 1 clears every channel's results and the
 locator's strobe index. While ENABLE is 1, every taken strobe (underruns
@@ -256,9 +265,13 @@ the previous taken strobe. Each channel keeps
 * LAST, the index of the last toggle (4095 while there is none),
 * COUNT, the number of toggles, saturating at 4095.
 
-An unused channel reports chain 0, FIRST and LAST 4095 and COUNT 0.
 Results stay readable after ENABLE returns to 0 and until the next rising
-edge of ENABLE or a reset of the clk domain.
+edge of ENABLE or a reset of the clk domain. PASS does not change while
+ENABLE stays 1. A write of PASS changes the chain field and bit 31 of
+LOC_RESULT at once, while FIRST, LAST and COUNT keep their values until
+ENABLE rises, so results are read before PASS changes. An unused channel
+records nothing, so after ENABLE rises it reports chain 0, FIRST and LAST
+4095 and COUNT 0.
 
 5 Registers
 ===========
@@ -269,8 +282,8 @@ edge of ENABLE or a reset of the clk domain.
 Registers are 32 bits wide at word addresses. Registers of the clk domain
 are reached through a bridge, so an access to them takes several pclk
 cycles, during which ``apb_pready`` is low. Registers of the pclk domain
-answer after a fixed number of wait states. The master must accept any
-number of wait states.
+answer after 2 wait states, and reads of LOG_HEADER and LOG_VECTOR0 to 3 that
+return a record after 4. The master must accept any number of wait states.
 
 An access completes with ``apb_pslverr`` high and has no effect when
 
@@ -283,11 +296,11 @@ An access completes with ``apb_pslverr`` high and has no effect when
   CTRL.ENABLE is 1.
 
 Read data is 0 with an error. Writes of CTRL.ENABLE during MBIST mode are
-ignored without an error. After ``rst_n`` rises, accesses to clk registers
-end with an error for up to 8 pclk cycles, until the bridge is up again.
-After ``preset_n`` alone an access to a clk register may wait a few cycles
-longer than usual. Fields not listed read 0, and writes to them
-are ignored. While ``preset_n`` is low ``apb_pready`` is low.
+ignored without an error, while CLEAR still acts. After ``rst_n`` rises,
+accesses to clk registers end with an error for up to 8 pclk cycles, until the
+bridge is up again. After ``preset_n`` alone an access to a clk register may
+wait a few cycles longer than usual. Fields not listed read 0, and writes to
+them are ignored. While ``preset_n`` is low ``apb_pready`` is low.
 
 5.2 Register map
 ----------------
@@ -331,8 +344,9 @@ The fields are:
    Register            Bits     Meaning
    ==================  =======  ===============================================================
    CTRL                0        ENABLE: 1 arms the unit. A write of 1 while it is 0 starts the
-                                load and read positions at START_PATTERN and marks both store
-                                halves empty. Cleared by ``rst_n`` and on entry to MBIST mode.
+                                load and read positions at START_PATTERN, restarts the sums of
+                                the summary record and marks both store halves empty. Cleared
+                                by ``rst_n`` and on entry to MBIST mode.
    CTRL                1        CLEAR: write 1 to clear the six counters and the 128 fail
                                 counters. Reads 0.
    PATTERN_LENGTH      8:0      shifts per pattern minus one
@@ -357,7 +371,7 @@ The fields are:
    LOC_CTRL            0        ENABLE
    LOC_CTRL            5:4      PASS (g); bits 6:4 at 16 channels, where a sweep has 8 passes
    LOG_STATUS          9:0      records in the log
-   LOG_STATUS          16       log in reset or in MBIST mode
+   LOG_STATUS          16       log in reset (by ``rst_n`` or ``preset_n``) or in MBIST mode
    LOG_HEADER          31:0     record bits 159:128 of the oldest record
    LOG_POP             any      write to remove the oldest record
    FAIL_COUNT[i]       31:0     counters of chains 4i+3 to 4i, one byte each, chain 4i lowest
@@ -413,9 +427,10 @@ The chip's DMA and test controller do not see a reset of this block. After
 ``rst_n`` alone, software re-arms the unit at a pattern boundary:
 
 1. Abort the test controller and the DMA.
-2. Write PATTERN_LENGTH, TEST_PATTERNS and LOC_CTRL again, since ``rst_n``
-   returned them to their reset values. Write START_PATTERN with the number of
-   the pattern to repeat, and write CTRL.ENABLE to 1.
+2. Write PATTERN_LENGTH and LOC_CTRL again, since ``rst_n`` returned them to
+   their reset values, and TEST_PATTERNS with the number of patterns left from
+   the one to repeat. Write START_PATTERN with the number of the pattern to
+   repeat, and write CTRL.ENABLE to 1.
 3. Restart the DMA at word 0 of that pattern, then restart the controller at
    shift 0 of the same pattern.
 
@@ -461,11 +476,13 @@ The data backgrounds are all zeros and all ones. Every macro's BIST enable
 follows MBIST mode whatever the macro select. The B pass starts when the A
 pass ends, and a new START clears both done bits, except in a run with no
 macro selected (section 8.2). Leaving MBIST mode during a
-run aborts it. The log is held in reset for the whole of MBIST mode.
+run aborts it. Outside scan mode the log is held in reset for the whole of
+MBIST mode.
 
-The length of each pass does not depend on the macro select, except that a B
-pass with no log macro selected ends at once. The table gives the rising edge
-of its own clock at which each done bit is set.
+The length of each pass does not depend on the macro select, except that a
+run with SELECT 0 ends at once (section 8.2) and a B pass with no log macro
+selected ends at once. The table gives the rising edge of its own clock at
+which each done bit is set.
 
 .. table:: MBIST run length
 
@@ -576,7 +593,9 @@ START is a level. A run starts when the clk domain sees START change from 0
 to 1 while it sees MODE at 1. MODE and START cross into clk through separate
 synchronizer flip-flops, so a scan that sets both from 0 can lose the start.
 MODE is therefore set in one scan and START in a later one, and a new run
-needs START written 0 and then 1. A START written while MODE is 0 is ignored.
+needs START written 0 and then 1. A START written while MODE is 0 starts
+nothing, but the update stage keeps it, so a run then needs START written 0
+and then 1 with MODE at 1.
 
 SELECT is taken when a run starts and may be written in the same scan as
 START. Later writes act on the next run only. A run with SELECT 0 ends at
@@ -742,7 +761,8 @@ Scan mode (SCAN_CTRL bit 0) and ``scan_en`` act on the block as listed below.
    ===================  ============================================================
    Internal resets      Scan mode holds the resets of the clk and pclk domains and of
                         the log inactive, including their synchronizers, so ``rst_n``
-                        and ``preset_n`` have no effect. The TAP reset is not affected.
+                        and ``preset_n`` have no effect, and MBIST mode leaves the log
+                        out of reset. The TAP reset is not affected.
    Macros               Scan mode holds the memory enables of every A, B and BIST
                         port low. The macros keep their contents. In release 1.0
                         their read data is not controlled by the chains, so patterns
@@ -977,9 +997,10 @@ values. Software re-arms the unit as follows.
    the clk domain (bit 3) and the log out of reset (bit 4). A write of
    CTRL.ENABLE before bit 3 clears is ignored.
 2. If MBIST interrupted a test, abort the test controller and the DMA.
-3. Write START_PATTERN with the number of the pattern to run or repeat, and
-   PATTERN_LENGTH, TEST_PATTERNS and LOC_CTRL where they change. Write CTRL
-   with ENABLE 1, and with CLEAR 1 where the counters start again.
+3. Write START_PATTERN with the number of the pattern to run or repeat,
+   TEST_PATTERNS with the patterns left from that one, and PATTERN_LENGTH and
+   LOC_CTRL where they change. Write CTRL with ENABLE 1, and with CLEAR 1
+   where the counters start again.
 4. Restart the DMA at word 0 of that pattern, then the test controller at
    shift 0 of the same pattern.
 
