@@ -21,6 +21,7 @@ include mk/sdu_compact.mk
 include mk/sdu_lp.mk
 include tools/equiv.mk
 include mk/lockstep.mk
+include mk/mends.mk
 include mk/power.mk
 
 # A speed grade (SDU_GRADE, mk/sdu_150.mk) adds its own constraint folder
@@ -261,7 +262,8 @@ SIGNOFF_LAYOUTS := layout eco1 eco2 eco3 sdu150 compact lp
 signoff: $(SIGNOFF_LAYOUTS)
 	bash scripts/run_signoff.sh
 
-# The same, writing the figures of the low-power revision into runs/signoff.csv
+# The same, writing the figures of the two levels with the RTL mends (the
+# 150 MHz grade and the low-power revision) into runs/signoff.csv
 signoff-record: $(SIGNOFF_LAYOUTS)
 	SIGNOFF_RUN=record bash scripts/run_signoff.sh
 

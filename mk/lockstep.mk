@@ -1,16 +1,18 @@
 # ============================================================================
-# lockstep.mk  Release 3.0 and 3.1 RTL compared in lock step
+# lockstep.mk  Release 3.0 and 3.2 RTL compared in lock step
 # ============================================================================
 
 include tools/lockstep.mk
 
-# Release 3.0's RTL is the reference and release 3.1's the device. Both run
+# Release 3.0's RTL with the RTL mends is the reference and release 3.2's
+# the device, so that the comparison holds the power patches alone. Both run
 # side by side under the top-level testbench and the lock-step random test,
 # and every output of sdu is compared at every edge of clk, pclk and tck and
 # after every change (architecture plan, section 13.4).
-REF_SRC      ?= build/sdu_compact/src
-DUT_SRC      ?= build/sdu_lp/src
 LOCKSTEP_DIR ?= build/lockstep
+REF_SRC      ?= $(LOCKSTEP_DIR)/reference
+DUT_SRC      ?= build/sdu_lp/src
+REF_MENDS    := eco/mends/mbist.patch eco/mends/capture.patch eco/mends/apb.patch
 
 # File names and bench of each side; the bench, its runs and the clk period
 # are the reference's
@@ -31,17 +33,22 @@ LOCKSTEP_RUN = $(LOCKSTEP_ENV) python3 scripts/lockstep_run.py --reference $(REF
                --timeout $(LOCKSTEP_TIMEOUT)
 
 # The default sources are made by their own targets first
-LOCKSTEP_SOURCES = $(if $(filter build/sdu_compact/src,$(REF_SRC)),compact-src) \
+LOCKSTEP_SOURCES = $(if $(filter $(LOCKSTEP_DIR)/reference,$(REF_SRC)),lockstep-reference) \
                    $(if $(filter build/sdu_lp/src,$(DUT_SRC)),lp-src)
 
-.PHONY: lockstep lockstep-self lockstep-faults
+.PHONY: lockstep lockstep-self lockstep-faults lockstep-reference
+
+lockstep-reference: compact-src
+	rm -rf $(LOCKSTEP_DIR)/reference && mkdir -p $(LOCKSTEP_DIR)/reference
+	cp -r build/sdu_compact/src/rtl build/sdu_compact/src/tb $(LOCKSTEP_DIR)/reference/
+	set -e; for patch in $(REF_MENDS); do patch -d $(LOCKSTEP_DIR)/reference -p1 --no-backup-if-mismatch < $$patch; done
 
 lockstep: $(LOCKSTEP_SOURCES)
 	$(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)/runs --builds '$(LOCKSTEP_BUILDS)' \
 	    --bench-runs '$(LOCKSTEP_BENCH_RUNS)' --bench-seeds '$(LOCKSTEP_SEEDS)' --own-seeds '$(LOCKSTEP_OWN_SEEDS)'
 
 # The reference against a plain copy of itself, which must pass
-lockstep-self: $(filter compact-src,$(LOCKSTEP_SOURCES))
+lockstep-self: $(filter lockstep-reference,$(LOCKSTEP_SOURCES))
 	rm -rf $(LOCKSTEP_DIR)/plain && mkdir -p $(LOCKSTEP_DIR)/plain && cp -r $(REF_SRC)/rtl $(LOCKSTEP_DIR)/plain/
 	$(MAKE) lockstep DUT_SRC=$(LOCKSTEP_DIR)/plain LOCKSTEP_DIR=$(LOCKSTEP_DIR)/self
 

@@ -1,15 +1,16 @@
 # ============================================================================
-# sdu_150.mk  The 150 MHz speed grade, level sdu_150, release 2.0
+# sdu_150.mk  The 150 MHz speed grade, level sdu_150, release 2.1
 # ============================================================================
 
 # The grade is built from RTL to GDS by the same flow with its own settings:
 # the constraint folder constraints/sdu_150/ and flow/sdu/grades/sdu_150.tcl,
 # selected by SDU_GRADE. Its RTL and bench are release 1.0's with ECO 1's
-# two patches, applied by name, and the grade's IDCODE patch, in a copy of
-# its own.
+# two patches, applied by name, the grade's IDCODE patch and the RTL mends
+# of eco/mends/, in a copy of its own.
 GRADE150_DIR     := build/sdu_150
 GRADE150_SRC     := $(GRADE150_DIR)/src
-GRADE150_PATCHES := eco/rtl.patch eco/tb.patch eco/sdu_150/rtl.patch eco/sdu_150/tb.patch eco/sdu_150/tb_reset.patch
+GRADE150_PATCHES := eco/rtl.patch eco/tb.patch eco/sdu_150/rtl.patch eco/sdu_150/tb.patch eco/sdu_150/tb_reset.patch \
+                    eco/mends/mbist.patch eco/mends/capture.patch eco/mends/apb.patch
 GRADE150_DESIGN  := eco/sdu_150/design.json
 GRADE150_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE150_DESIGN)"))["files"]))')
 
@@ -45,7 +46,7 @@ sdu150: sdu150-src
 # ---------------------------------------------------------------- own checks
 # The grade's final netlist with its own chains, IDCODE and design
 # description, whose clk period every simulation takes and states
-GRADE150_IDCODE := 0x1534_A001
+GRADE150_IDCODE := 0x2534_A001
 GRADE150_FINAL   = SCAN_DEF=$(GRADE150_DIR)/6_final.def SCAN_NETLIST=$(GRADE150_DIR)/6_final.v \
                    SCAN_CHAINS=$(GRADE150_DIR)/sdu.scan_chains SCAN_DIR=$(GRADE150_DIR)/scan_final \
                    SCAN_SPARES=$(GRADE150_DIR)/views/sdu.spares SCAN_IDCODE=$(GRADE150_IDCODE) \

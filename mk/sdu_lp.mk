@@ -1,21 +1,22 @@
 # ============================================================================
-# sdu_lp.mk  The low-power revision, level sdu_lp, release 3.1
+# sdu_lp.mk  The low-power revision, level sdu_lp, release 3.2
 # ============================================================================
 
-# Release 3.0's function, outline and pins with power-only RTL changes,
-# built from RTL to GDS by the same flow with the outline's settings and the
+# Release 3.0's function with the RTL mends, its outline and pins, with
+# power-only RTL changes, built from RTL to GDS by the same flow with the outline's settings and the
 # revision's own (flow/sdu/grades/sdu_lp.tcl). Its sources are release 1.0's
-# RTL and bench with ECO 1's two patches by name, the level's IDCODE patch
-# and its power patches, in a copy of its own.
+# RTL and bench with ECO 1's two patches by name, the level's IDCODE patch,
+# its power patches and the RTL mends of eco/mends/, in a copy of its own.
 LP_DIR      := build/sdu_lp
 LP_SRC      := $(LP_DIR)/src
 LP_POWER    := eco/sdu_lp/power_slice.patch eco/sdu_lp/power_reduce.patch eco/sdu_lp/power_regs.patch \
                eco/sdu_lp/power_store_ctrl.patch eco/sdu_lp/power_capture.patch eco/sdu_lp/power_mbist.patch \
                eco/sdu_lp/power_top.patch
-LP_PATCHES  := eco/rtl.patch eco/tb.patch eco/sdu_lp/rtl.patch eco/sdu_lp/tb.patch $(LP_POWER)
+LP_MENDS    := eco/mends/mbist_lp.patch eco/mends/capture.patch eco/mends/apb.patch
+LP_PATCHES  := eco/rtl.patch eco/tb.patch eco/sdu_lp/rtl.patch eco/sdu_lp/tb.patch $(LP_POWER) $(LP_MENDS)
 LP_DESIGN   := eco/sdu_lp/design.json
 LP_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
-LP_IDCODE   := 0x2534_B001
+LP_IDCODE   := 0x3534_B001
 
 .PHONY: lp-src lp lp-place
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh  Sign-off of releases 1.0 to 3.1 with own checks
+# run_signoff.sh  Sign-off of every release level with own checks
 # ============================================================================
 set -uo pipefail
 
@@ -52,9 +52,10 @@ signoff_verdict() {
 mkdir -p build/signoff
 
 # ---------------------------------------------------------------- sign-off command
-# Releases 1.0 to 1.3 (sdu, sdu_eco1, sdu_eco2, sdu_eco3), 2.0 (sdu_150)
-# and 3.0 (sdu_compact) are compared with their records in runs/signoff.csv.
-# The low-power revision (sdu_lp, release 3.1) is compared with its own
+# Releases 1.0 to 1.3 (sdu, sdu_eco1, sdu_eco2, sdu_eco3) and 3.0
+# (sdu_compact) are compared with their records in runs/signoff.csv. The
+# levels with the RTL mends, the 150 MHz grade (sdu_150, release 2.1) and
+# the low-power revision (sdu_lp, release 3.2), are compared with their own
 # rows, which SIGNOFF_RUN=record writes once. SIGNOFF_RUN=release takes the
 # release bars on all seven. At most three runs go side by side, as four at
 # once may exceed the machine's memory in the DRC. SIGNOFF_CONFIGS may name
@@ -74,7 +75,7 @@ for config in $configs; do
         wait -n
         running=$((running - 1))
     fi
-    if [ "$config" = sdu_lp ]; then
+    if [ "$config" = sdu_lp ] || [ "$config" = sdu_150 ]; then
         signoff_start signoff/$config.toml build/signoff/$config "${new_flags[@]}"
     else
         signoff_start signoff/$config.toml build/signoff/$config "${own_flags[@]}"

@@ -129,13 +129,13 @@ reason = "either side's log reset and MBIST mode reset the log through its own s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_slice[*].u_slice.bist_fail", "u_apb.bist_fail", "u_apb.read_gray", "u_apb.request", "u_capture.bist_fail", "u_capture.write_gray", "u_mbist_a.done", "u_mbist_b.done", "u_mbist_a.busy", "u_mbist_b.busy", "u_regs.acknowledge", "u_regs.bridge_up", "u_tap.mbist_start"]
+from = ["g_slice[*].u_slice.bist_fail", "u_apb.bist_fail", "u_apb.read_gray", "u_apb.request", "u_capture.bist_fail", "u_capture.write_gray", "u_mbist_a.done", "u_mbist_b.done", "u_mbist_a.busy", "u_mbist_b.busy", "u_mbist_a.active", "u_mbist_b.ack", "u_regs.acknowledge", "u_regs.bridge_up", "u_tap.mbist_start"]
 reason = "single flags, Gray-coded log pointers and bridge handshake levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
-reason = "bridge request, held while its request level crosses"
+reason = "bridge request, without reset, loaded only while its request level is low and held while it crosses"
 
 [[crossing]]
 scheme = "qualified"
@@ -145,12 +145,12 @@ reason = "bridge response, held while its acknowledge level crosses"
 [[crossing]]
 scheme = "other"
 from = ["u_mbist_a.selected"]
-reason = "macro select of the A pass, held from its start to the end of the B pass; the B pass samples it one register after the synchronized end of the A pass"
+reason = "macro select of the A pass, without reset, held from its start until the B pass has ended and returned the A done level; the B pass samples it one register after the synchronized end of the A pass"
 
 [[crossing]]
 scheme = "static"
 from = ["u_tap.mbist_select"]
-reason = "macro select is written with START and held in the TAP for the whole run; each pass samples it after the synchronized START"
+reason = "macro select is written with START and held in the TAP; the A pass takes it with the synchronized START edge"
 
 [[crossing]]
 scheme = "static"

@@ -5,7 +5,7 @@
    // --------------------------------------------------------------------------
    localparam logic [31:0] ID_VALUE       = 32'h5344_5501;
 -  localparam logic [31:0] IDCODE_VALUE   = 32'h1534_9001;
-+  localparam logic [31:0] IDCODE_VALUE   = 32'h2534_B001;
++  localparam logic [31:0] IDCODE_VALUE   = 32'h3534_B001;
  
    // --------------------------------------------------------------------------
    // Register word addresses (byte address bits 11:2)

@@ -5,7 +5,7 @@
  
    localparam bit [31:0] ID_VALUE             = 32'h5344_5501;
 -  localparam bit [31:0] IDCODE_VALUE         = 32'h1534_9001;
-+  localparam bit [31:0] IDCODE_VALUE         = 32'h2534_B001;
++  localparam bit [31:0] IDCODE_VALUE         = 32'h3534_B001;
  
    typedef enum int {DOMAIN_NONE, DOMAIN_PCLK, DOMAIN_CLK, DOMAIN_LOG} reg_domain_t;
  
