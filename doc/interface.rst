@@ -595,10 +595,11 @@ synchronizer flip-flops, so a scan that sets both from 0 can lose the start.
 MODE is therefore set in one scan and START in a later one, and a new run
 needs START written 0 and then 1. A START written while MODE is 0 starts
 nothing, but the update stage keeps it, so a run then needs START written 0
-and then 1 with MODE at 1.
+and then 1 with MODE at 1. A START that rises during a run is held, and its
+run starts once the B pass of the running one has ended.
 
-SELECT is taken when a run starts and may be written in the same scan as
-START. Later writes act on the next run only. A run with SELECT 0 ends at
+SELECT is taken when the clk domain sees START rise and may be written in
+the same scan as START. Later writes act on the next START only. A run with SELECT 0 ends at
 once with both done bits set. If an earlier run had ended, such a run leaves
 the done bits set without a change and does not restart the B pass, so the
 fail flags of macros 8 to 12 keep the earlier run's values.
@@ -606,17 +607,17 @@ fail flags of macros 8 to 12 keep the earlier run's values.
 8.3 IDCODE
 ----------
 
-IDCODE reads 0x2534_9001 in release 1.3, the 120 MHz macro, 0x1534_A001 in
-release 2.0, the 150 MHz macro (section 11), 0x1534_B001 in release 3.0, the
-compact macro, and 0x2534_B001 in release 3.1, its low-power revision. Its
+IDCODE reads 0x2534_9001 in release 1.3, the 120 MHz macro, 0x2534_A001 in
+release 2.1, the 150 MHz macro (section 11), 0x1534_B001 in release 3.0, the
+compact macro, and 0x3534_B001 in release 3.2, its low-power revision. Its
 fields are:
 
 .. table:: IDCODE fields
 
    =====  =====================  ===========  ===========  ===========  ===========
-   Bits   Field                  Release 1.3  Release 2.0  Release 3.0  Release 3.1
+   Bits   Field                  Release 1.3  Release 2.1  Release 3.0  Release 3.2
    =====  =====================  ===========  ===========  ===========  ===========
-   31:28  version                0x2          0x1          0x1          0x2
+   31:28  version                0x2          0x2          0x1          0x3
    27:12  part number            0x5349       0x534A       0x534B       0x534B
    11:1   manufacturer identity  0x000        0x000        0x000        0x000
    0      fixed                  1            1            1            1
@@ -644,14 +645,22 @@ below.
    3.1      0x2534_B001  0x2      low-power revision of the compact macro: clock gates on
                                   further register groups and a tree sized for power, the
                                   same function at every port, timing, outline and pins
+   2.1      0x2534_A001  0x2      revision of 2.0 laid out anew with the RTL mends: one MBIST
+                                  run at a time and no pass started by a reset (sections 8.2
+                                  and 8.4), the fail pulse of a record that the FIFO took
+                                  before a log reset (section 3.4), and bridge request fields
+                                  that an APB reset leaves as they were (section 6)
+   3.2      0x3534_B001  0x3      revision of 3.1 laid out anew with the same RTL mends as 2.1
    =======  ===========  =======  ============================================================
 
 Releases 1.0 to 1.3 are the 120 MHz macro and read part number 0x5349.
 Release 2.0 is the 150 MHz macro, laid out anew from the same RTL with its
 own timing views, and reads part number 0x534A. Release 3.0 is the compact
 macro, laid out anew from the same RTL at 120 MHz in the lower strip of the
-cost-down chip, and reads part number 0x534B. Release 3.1 is a revision
-of that die and reads version 0x2 of part number 0x534B. Each macro counts its versions
+cost-down chip, and reads part number 0x534B. Releases 3.1 and 3.2 are
+revisions of that die and read versions 0x2 and 0x3 of part number 0x534B,
+and release 2.1 reads version 0x2 of part number 0x534A. Only releases 2.1
+and 3.2 carry the RTL mends. Each macro counts its versions
 on its own, so version 0x1 of part number 0x534A or 0x534B is the first die
 of that macro and not a revision of release 1.0. A test program identifies the
 macro by bits 27:12 and the revision of its die by bits 31:28. Only a part
@@ -706,7 +715,9 @@ Every MBIST_STATUS bit reaches the TAP through a two-stage synchronizer on
 ``tck``. With the clocks of section 1, a capture at the eighth rising edge of
 ``tck`` after the Update-DR that sets START, or later, shows the new run. The
 flags belong to the controllers, so ``rst_n`` clears the A flags and ADONE,
-``preset_n`` the B flags and BDONE, and ``trst_n`` neither.
+``preset_n`` the B flags and BDONE, and ``trst_n`` neither. A reset of one
+domain alone starts no pass and leaves the other controller's done bit and
+flags as they were.
 
 8.5 Test-Logic-Reset
 --------------------
