@@ -17,12 +17,13 @@ the gated one, at the start that it serves.
  ) (
    input  logic              clk,
    input  logic              rst_n,
-@@ -17,6 +17,12 @@
+@@ -17,6 +17,13 @@
    input  logic              start,
    input  logic [MACROS-1:0] select,
  
 +  // Handshake between the two passes
 +  input  logic              partner_ack,
++  input  logic              partner_busy,
 +  input  logic              restart,
 +  output logic              active,
 +  output logic              ack,
@@ -30,7 +31,7 @@ the gated one, at the start that it serves.
    // Sequencing
    output logic              bist_en,
    output logic              func_block,
-@@ -113,11 +119,20 @@
+@@ -113,11 +120,21 @@
    logic       op_write;
    logic       op_data;
    logic       element_end;
@@ -46,12 +47,13 @@ the gated one, at the start that it serves.
 +  assign start_edge  = start && !start_previous && mode;
 +
 +  // The first pass starts a run only once the second pass has taken the
-+  // first's done level and ended, so that the two never overlap.
-+  assign partner_ready = SECOND_PASS || partner_ack == done;
++  // first's done level and is idle, so that the two never overlap, also
++  // after a reset of the first's clock alone.
++  assign partner_ready = SECOND_PASS || (partner_ack == done && !partner_busy);
  
    always_comb begin
      case (element)
-@@ -134,45 +149,54 @@
+@@ -134,45 +151,54 @@
    logic run_last;
    logic serve_start;
  
@@ -115,7 +117,8 @@ the gated one, at the start that it serves.
            start_pending <= 1'b0;
          end
        end else if (serve_start) begin
-         start_pending <= 1'b0;
+-        start_pending <= 1'b0;
++        start_pending <= start_edge;
          clear         <= 1'b1;
 -        done          <= select == '0;
 -        running       <= select != '0;
@@ -125,7 +128,7 @@ the gated one, at the start that it serves.
        end else if (running) begin
          men <= selected;
          wen <= op_write;
-@@ -184,6 +208,7 @@
+@@ -184,6 +210,7 @@
        end else if (draining) begin
          if (drain_count == 4'(DRAIN - 1)) begin
            draining <= 1'b0;
@@ -133,7 +136,7 @@ the gated one, at the start that it serves.
            done     <= 1'b1;
          end
        end
-@@ -204,12 +229,10 @@
+@@ -204,12 +231,10 @@
        element     <= 3'd0;
        phase       <= 1'b0;
        address     <= 9'd0;
@@ -146,7 +149,7 @@ the gated one, at the start that it serves.
          element  <= 3'd0;
          phase    <= 1'b0;
          address  <= 9'd0;
-@@ -237,6 +260,21 @@
+@@ -237,6 +262,21 @@
      end
    end
  
@@ -179,16 +182,17 @@ the gated one, at the start that it serves.
    logic        a_busy;
    logic        a_bist_en;
    logic        a_block;
-@@ -126,6 +128,8 @@
+@@ -126,6 +128,9 @@
    logic [12:0] a_fail;
    logic        b_done;
    logic        b_busy;
 +  logic        b_ack;
 +  logic        b_ack_clk;
++  logic        b_busy_clk;
    logic        b_bist_en;
    logic        b_block;
    logic [4:0]  b_selected;
-@@ -140,60 +144,84 @@
+@@ -140,60 +145,93 @@
    sdu_sync #(.WIDTH(2)) u_sync_mbist_clk (
      .clk   (clk),
      .rst_n (clk_rst_n),
@@ -196,6 +200,13 @@ the gated one, at the start that it serves.
 -    .q     ({mbist_mode_clk, mbist_start_clk})
 +    .d     ({mbist_mode, b_ack}),
 +    .q     ({mbist_mode_clk, b_ack_clk})
++  );
++
++  sdu_sync u_sync_busy_clk (
++    .clk   (clk),
++    .rst_n (clk_rst_n),
++    .d     (b_busy),
++    .q     (b_busy_clk)
 +  );
 +
 +  // The levels that start a pass leave reset at 1, so that after a reset of
@@ -243,27 +254,28 @@ the gated one, at the start that it serves.
 -    .addr       (a_addr),
 -    .data       (a_data),
 -    .clear      (a_clear)
-+    .clk         (clk),
-+    .rst_n       (clk_rst_n),
-+    .scan_en     (scan_en),
-+    .mode        (mbist_mode_clk),
-+    .start       (mbist_start_clk),
-+    .select      (mbist_select),
-+    .partner_ack (b_ack_clk),
-+    .restart     (1'b0),
-+    .active      (a_active),
-+    .ack         (),
-+    .bist_en     (a_bist_en),
-+    .func_block  (a_block),
-+    .busy        (a_busy),
-+    .done        (a_done),
-+    .selected    (a_selected),
-+    .men         (a_men),
-+    .wen         (a_wen),
-+    .ren         (a_ren),
-+    .addr        (a_addr),
-+    .data        (a_data),
-+    .clear       (a_clear)
++    .clk          (clk),
++    .rst_n        (clk_rst_n),
++    .scan_en      (scan_en),
++    .mode         (mbist_mode_clk),
++    .start        (mbist_start_clk),
++    .select       (mbist_select),
++    .partner_ack  (b_ack_clk),
++    .partner_busy (b_busy_clk),
++    .restart      (1'b0),
++    .active       (a_active),
++    .ack          (),
++    .bist_en      (a_bist_en),
++    .func_block   (a_block),
++    .busy         (a_busy),
++    .done         (a_done),
++    .selected     (a_selected),
++    .men          (a_men),
++    .wen          (a_wen),
++    .ren          (a_ren),
++    .addr         (a_addr),
++    .data         (a_data),
++    .clear        (a_clear)
    );
  
    sdu_mbist #(
@@ -289,27 +301,28 @@ the gated one, at the start that it serves.
 -    .addr       (b_addr),
 -    .data       (b_data),
 -    .clear      (b_clear)
-+    .clk         (pclk),
-+    .rst_n       (apb_rst_n),
-+    .scan_en     (scan_en),
-+    .mode        (mbist_mode_pclk),
-+    .start       (a_done_pclk),
-+    .select      (a_selected[12:8]),
-+    .partner_ack (1'b0),
-+    .restart     (a_active_pclk),
-+    .active      (),
-+    .ack         (b_ack),
-+    .bist_en     (b_bist_en),
-+    .func_block  (b_block),
-+    .busy        (b_busy),
-+    .done        (b_done),
-+    .selected    (b_selected),
-+    .men         (b_men),
-+    .wen         (b_wen),
-+    .ren         (b_ren),
-+    .addr        (b_addr),
-+    .data        (b_data),
-+    .clear       (b_clear)
++    .clk          (pclk),
++    .rst_n        (apb_rst_n),
++    .scan_en      (scan_en),
++    .mode         (mbist_mode_pclk),
++    .start        (a_done_pclk),
++    .select       (a_selected[12:8]),
++    .partner_ack  (1'b0),
++    .partner_busy (1'b0),
++    .restart      (a_active_pclk),
++    .active       (),
++    .ack          (b_ack),
++    .bist_en      (b_bist_en),
++    .func_block   (b_block),
++    .busy         (b_busy),
++    .done         (b_done),
++    .selected     (b_selected),
++    .men          (b_men),
++    .wen          (b_wen),
++    .ren          (b_ren),
++    .addr         (b_addr),
++    .data         (b_data),
++    .clear        (b_clear)
    );
  
    // ==========================================================================
