@@ -22,9 +22,11 @@ module mends_tb;
   localparam bit [3:0] IR_MBIST_CTRL   = 4'b0011;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b0100;
 
-  localparam bit [14:0] MBIST_MODE_ALL  = 15'h7FFD;
-  localparam bit [14:0] MBIST_START_ALL = 15'h7FFF;
-  localparam bit [15:0] MBIST_PASSED    = 16'h0003;
+  localparam bit [14:0] MBIST_MODE_ALL     = 15'h7FFD;
+  localparam bit [14:0] MBIST_START_ALL    = 15'h7FFF;
+  localparam bit [14:0] MBIST_START_MACRO0 = 15'h0007;
+  localparam bit [15:0] MBIST_PASSED       = 16'h0003;
+  localparam bit [15:0] MBIST_B_PASS_ONLY  = 16'h0004;
 
   localparam bit [11:0] ADDR_CTRL           = 12'h004;
   localparam bit [11:0] ADDR_PATTERN_LENGTH = 12'h008;
@@ -37,7 +39,12 @@ module mends_tb;
   localparam bit [11:0] ADDR_LOG_STATUS     = 12'h100;
   localparam bit [11:0] ADDR_LOG_POP        = 12'h118;
 
-  // Two whole runs take 2 x (5,120 clk + 5,120 pclk operations), 290.1 us
+  // Each pass sets its done bit at the 5,130th edge of its own clock, so a
+  // run on all 13 macros takes 145.4 us and one on macro 0 alone 42.8 us.
+  // Two whole runs take 2 x (5,120 clk + 5,120 pclk operations), 290.1 us.
+  localparam int  PASS_EDGES      = 5130;
+  localparam real RUN_NS          = 145000.0;
+  localparam real SHORT_RUN_NS    = 42700.0;
   localparam real TWO_RUNS_NS     = 285000.0;
   localparam real RUN_LIMIT_NS    = 400000.0;
   localparam real AFTER_END_NS    = 20000.0;
@@ -153,6 +160,23 @@ module mends_tb;
   // Rising clk edges lie at CLK_HIGH_PS + n * CLK_PS
   function automatic longint clk_edge_after(longint time_ps);
     return CLK_HIGH_PS + ((time_ps - CLK_HIGH_PS) / CLK_PS + 1) * CLK_PS;
+  endfunction
+
+  // Rising pclk edges lie at PCLK_RISE_PS + n * PCLK_PS
+  localparam longint PCLK_PS      = longint'(PCLK_PERIOD * 1000.0);
+  localparam longint PCLK_RISE_PS = longint'((PCLK_OFFSET + PCLK_PERIOD / 2.0) * 1000.0);
+
+  function automatic longint pclk_edge_after(longint time_ps);
+    return PCLK_RISE_PS + ((time_ps - PCLK_RISE_PS) / PCLK_PS + 1) * PCLK_PS;
+  endfunction
+
+  // Edges at which the done bits of a run rise, from the run length table
+  function automatic longint a_done_edge(realtime start_time);
+    return clk_edge_after(longint'(start_time * 1000.0)) + (PASS_EDGES - 1) * CLK_PS;
+  endfunction
+
+  function automatic longint b_done_edge(realtime start_time);
+    return pclk_edge_after(a_done_edge(start_time)) + (PASS_EDGES - 1) * PCLK_PS;
   endfunction
 
   task automatic wait_until_ps(input longint time_ps);
@@ -460,9 +484,154 @@ module mends_tb;
                            run, (end_time - first_start) / 1000.0));
   endtask
 
+  // A third START, on macro 0 alone, whose edge reaches clk around the cycle
+  // that serves the second START, held since the first run's B pass. Before
+  // that cycle it replaces the held START and its SELECT, so one run on macro
+  // 0 follows the first run. From that cycle on it is held in turn, so a run
+  // on all macros and then one on macro 0 follow. Its Update-DR steps by
+  // SWEEP_STEP clk periods from SWEEP_FIRST periods after the first run's B
+  // done edge.
+  localparam int  SWEEP_POINTS   = 16;
+  localparam real SWEEP_FIRST    = -2.0;
+  localparam real SWEEP_STEP     = 0.5;
+  localparam real B_PASS_SEEN_NS = 50000.0;
+
+  // Polls until bits 2:0 read 011 and lists the runs that end on the way:
+  // A where ADONE stayed 1 through a B pass on the log macros, 0 where the
+  // run ended with its A pass
+  task automatic mbist_watch_runs(input string run, output string runs, output realtime end_time,
+                                  output bit [15:0] final_status);
+    bit [15:0] status;
+    bit [15:0] previous;
+    realtime   began = $realtime;
+    realtime   a_end;
+    runs = "";
+    mbist_status(status);
+    a_end = $realtime;
+    if (status[2:0] !== 3'b100)
+      check_fail($sformatf("%s: MBIST_STATUS 0x%04h at the first capture, expected an A pass running", run, status));
+    forever begin
+      previous = status;
+      #(STATUS_POLL_NS);
+      mbist_status(status);
+      if (!previous[0] && status[0]) a_end = $realtime;
+      if ((previous[0] && !status[0]) || status[2:0] == 3'b011)
+        runs = {runs, ($realtime - a_end > B_PASS_SEEN_NS) ? "A" : "0"};
+      if (status[2:0] == 3'b011) break;
+      if ($realtime - began > 2.0 * RUN_LIMIT_NS) begin
+        check_fail($sformatf("%s: bits 2:0 of MBIST_STATUS did not read 011 in %0.1f us, last 0x%04h",
+                             run, 2.0 * RUN_LIMIT_NS / 1000.0, status));
+        break;
+      end
+    end
+    end_time = $realtime;
+    #(AFTER_END_NS);
+    mbist_status(final_status);
+  endtask
+
+  // The first START of each point is placed so that its B done edge falls in
+  // the first fifth of a clk period. The serving cycle then keeps its offset
+  // from that edge at every point, and steps of half a clk period land twice
+  // in each clk cycle of the sweep.
+  task automatic sweep_first_start(output realtime start_time);
+    longint update_ps;
+    int     tries = 0;
+    mbist_ctrl(MBIST_MODE_ALL);
+    update_ps = now_ps() + longint'(21.0 * TCK_PERIOD * 1000.0);
+    while ((b_done_edge(real'(update_ps) / 1000.0) - CLK_HIGH_PS) % CLK_PS >= CLK_PS / 5) begin
+      update_ps += CLK_PS;
+      tries++;
+      if (tries > 40) begin
+        check_fail("no START time puts the B done edge early in a clk period");
+        finish_test();
+      end
+    end
+    wait_until_ps(update_ps - longint'(20.5 * TCK_PERIOD * 1000.0));
+    mbist_ctrl(MBIST_START_ALL, real'(update_ps - longint'(18.5 * TCK_PERIOD * 1000.0)) / 1000.0);
+    start_time = update_time;
+    if (longint'(update_time * 1000.0) != update_ps)
+      check_fail($sformatf("the bench set the first START at %0.3f ns, not %0.3f ns", update_time,
+                           real'(update_ps) / 1000.0));
+  endtask
+
+  task automatic overlap_sweep();
+    realtime   first_start;
+    realtime   second_start;
+    realtime   end_time;
+    realtime   after_b_done;
+    longint    b_done_ps;
+    longint    update_ps;
+    bit [15:0] status;
+    real       offset;
+    string     runs;
+    string     outcomes = "";
+    string     where;
+    bit        held_seen;
+
+    power_on();
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      offset = SWEEP_FIRST + point * SWEEP_STEP;
+      sweep_first_start(first_start);
+      b_done_ps = b_done_edge(first_start);
+      update_ps = b_done_ps + longint'(offset * real'(CLK_PS));
+      where     = $sformatf("third START %0.2f clk periods after the first run's B done edge", offset);
+
+      // Second START in the B pass, held, then START back to 0
+      #(first_start + 60000.0 - $realtime);
+      mbist_start_all(second_start);
+      mbist_ctrl(MBIST_MODE_ALL);
+
+      wait_until_ps(update_ps - longint'(20.5 * TCK_PERIOD * 1000.0));
+      mbist_ctrl(MBIST_START_MACRO0, real'(update_ps - longint'(18.5 * TCK_PERIOD * 1000.0)) / 1000.0);
+      if (longint'(update_time * 1000.0) != update_ps)
+        check_fail($sformatf("%s: the bench set START at %0.3f ns, not %0.3f ns", where, update_time,
+                             real'(update_ps) / 1000.0));
+      mbist_watch_runs(where, runs, end_time, status);
+      after_b_done = end_time - real'(b_done_ps) / 1000.0;
+      note($sformatf("%s (%0.3f ns, B done edge %0.3f ns): runs %s after the first, 011 %0.1f us after the B done edge, MBIST_STATUS 0x%04h",
+                     where, real'(update_ps) / 1000.0, real'(b_done_ps) / 1000.0, runs, after_b_done / 1000.0, status));
+
+      if (status !== MBIST_PASSED)
+        check_fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h", where, status, MBIST_PASSED));
+      if (runs == "0") begin
+        outcomes = {outcomes, "R"};
+        if (after_b_done < SHORT_RUN_NS)
+          check_fail($sformatf("%s: the run on macro 0 ended %0.1f us after the B done edge, too soon for its A pass",
+                               where, after_b_done / 1000.0));
+      end
+      else if (runs == "A0") begin
+        outcomes = {outcomes, "H"};
+        if (after_b_done < RUN_NS + SHORT_RUN_NS)
+          check_fail($sformatf("%s: the two runs ended %0.1f us after the B done edge, too soon for both",
+                               where, after_b_done / 1000.0));
+      end
+      else begin
+        outcomes = {outcomes, "-"};
+        check_fail($sformatf("%s: after the first run came runs %s (A all macros, 0 macro 0 alone), expected 0 (the third START replaced the held one) or A0 (it was held in turn)",
+                             where, runs));
+      end
+    end
+
+    note($sformatf("sweep of %0d points from %0.2f clk periods, R replaced and H held: %s", SWEEP_POINTS, SWEEP_FIRST,
+                   outcomes));
+    // A later START cannot replace where an earlier one was held, and the
+    // sweep must reach from one outcome to the other
+    held_seen = 0;
+    for (int point = 0; point < outcomes.len(); point++) begin
+      if (outcomes[point] == "H") held_seen = 1;
+      if (outcomes[point] == "R" && held_seen)
+        check_fail($sformatf("sweep %s: a third START replaced the held one after an earlier one had been held",
+                             outcomes));
+    end
+    if (!held_seen || outcomes[0] != "R")
+      check_fail($sformatf("sweep %s: the sweep did not reach from replaced to held across the serving cycle",
+                           outcomes));
+  endtask
+
   task automatic test_mbist_overlap();
     overlap_case(60.0);
     overlap_case(20.0);
+    overlap_sweep();
   endtask
 
   // ==========================================================================
@@ -476,6 +645,32 @@ module mends_tb;
     mbist_wait_end(run, RUN_LIMIT_NS, end_time, status);
     if (status !== MBIST_PASSED)
       check_fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h", run, status, MBIST_PASSED));
+  endtask
+
+  // A new run written after rst_n alone in the B pass must wait for that
+  // pass to end, and must have both passes of its own at full length
+  task automatic run_after_rst_n(input string run, input realtime first_start);
+    realtime   start_time;
+    realtime   end_time;
+    bit [15:0] status;
+    #(STATUS_POLL_NS);
+    mbist_status(status);
+    if (status !== MBIST_B_PASS_ONLY)
+      check_fail($sformatf("%s: MBIST_STATUS 0x%04h after the reset, expected 0x%04h with the B pass running",
+                           run, status, MBIST_B_PASS_ONLY));
+    mbist_start_all(start_time);
+    run = {"new run after ", run};
+    mbist_wait_end(run, RUN_LIMIT_NS, end_time, status);
+    note($sformatf("%s: bits 2:0 read 011 %0.1f us after its START and %0.1f us after the first START", run,
+                   (end_time - start_time) / 1000.0, (end_time - first_start) / 1000.0));
+    if (status !== MBIST_PASSED)
+      check_fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h", run, status, MBIST_PASSED));
+    if (end_time - start_time < RUN_NS)
+      check_fail($sformatf("%s: bits 2:0 read 011 %0.1f us after its START, before both passes had run",
+                           run, (end_time - start_time) / 1000.0));
+    else if (end_time - first_start < TWO_RUNS_NS)
+      check_fail($sformatf("%s: bits 2:0 read 011 %0.1f us after the first START, so it did not wait for the B pass that the reset left running",
+                           run, (end_time - first_start) / 1000.0));
   endtask
 
   task automatic test_mbist_reset();
@@ -501,14 +696,32 @@ module mends_tb;
     if (status !== MBIST_PASSED)
       check_fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h", run, status, MBIST_PASSED));
 
-    // preset_n alone after a run, MBIST mode and START still 1
+    // rst_n in the B pass, then a new run without leaving MBIST mode
+    run = "rst_n in the B pass";
+    mbist_start_all(start_time);
+    #(start_time + 60000.0 - $realtime);
+    mbist_status(status);
+    if (status[2:0] !== 3'b101)
+      check_fail($sformatf("%s: MBIST_STATUS 0x%04h before the reset, not in the B pass", run, status));
+    pulse_rst_n();
+    run_after_rst_n(run, start_time);
+
+    // rst_n 20 clk cycles after the A pass ends, then a new run likewise
+    run = "rst_n at the end of the A pass";
+    mbist_start_all(start_time);
+    wait_until_ps(a_done_edge(start_time) + 20 * CLK_PS + CLK_PS / 2);
+    pulse_rst_n();
+    run_after_rst_n(run, start_time);
+
+    // preset_n alone after a run, MBIST mode and START still 1; the watch
+    // spans a whole run
     pulse_preset_n();
-    mbist_hold("preset_n after a run in MBIST mode", 16'h0001, 30000.0, 3'b001);
+    mbist_hold("preset_n after a run in MBIST mode", 16'h0001, 200000.0, 3'b001);
 
     // rst_n alone after a run, MBIST mode and START still 1
     complete_run("third run");
     pulse_rst_n();
-    mbist_hold("rst_n after a run in MBIST mode", 16'h0002, 30000.0, 3'b010);
+    mbist_hold("rst_n after a run in MBIST mode", 16'h0002, 200000.0, 3'b010);
 
     // rst_n alone after a run and MBIST mode left
     complete_run("fourth run");
@@ -809,7 +1022,7 @@ module mends_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
-  real limit_us = 1500.0;
+  real limit_us = 12000.0;
 
   initial begin
     test_name = "none";
