@@ -226,11 +226,17 @@ set flop_count [llength $scan_flops]
 puts "scan stitch: $flop_count scan flops"
 
 # ---------------------------------------------------------------- synchronizers
-# First stages of every sdu_sync and sdu_reset_sync instance in the RTL.
-# Each is stitched just ahead of its own second stage, so that its output
-# feeds that flop alone and no chain can end on it.
+# First stages of every sdu_sync and sdu_reset_sync instance in the RTL that
+# was synthesized (RTL_FILES, which a level's patches change), or else in
+# release 1.0's. Each is stitched just ahead of its own second stage, so
+# that its output feeds that flop alone and no chain can end on it.
+if {[info exists ::env(RTL_FILES)] && [string trim $::env(RTL_FILES)] ne ""} {
+    set scan_rtl_files $::env(RTL_FILES)
+} else {
+    set scan_rtl_files [glob -directory $scan_rtl_dir *.sv]
+}
 set sync_instances {}
-foreach file [glob -directory $scan_rtl_dir *.sv] {
+foreach file $scan_rtl_files {
     set channel [open $file]
     set text [read $channel]
     close $channel
@@ -240,7 +246,7 @@ foreach file [glob -directory $scan_rtl_dir *.sv] {
     }
 }
 if {[llength $sync_instances] == 0} {
-    scan_error "no sdu_sync or sdu_reset_sync instance found in $scan_rtl_dir"
+    scan_error "no sdu_sync or sdu_reset_sync instance found in the RTL"
 }
 
 set by_register {}
