@@ -33,6 +33,10 @@ SCAN_IDCODE  ?=
 # mode (eco/sdu_150/design.json for the 150 MHz grade)
 SCAN_DESIGN  ?= design.json
 
+# RTL folder of the layout, whose synchronizer instances the chain check
+# reads (a level's patched copy where its patches add synchronizers)
+SCAN_RTL     ?= rtl
+
 # Plusargs of a fault case, ahead of the script's own so that the bench
 # takes these
 SCAN_PLUSARGS ?=
@@ -73,7 +77,7 @@ $(SCAN_DIR)/3_place_scan.odb: $(SCAN_DIR)/3_place.odb $(SCAN_STITCH_INPUTS)
 # ---------------------------------------------------------------- checks
 scan-check:
 	python3 scripts/check_scan_chains.py --def $(SCAN_DEF) --chains $(SCAN_CHAINS) \
-	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl rtl --tolerance $(SCAN_TOLERANCE) $(addprefix --spares ,$(SCAN_SPARES))
+	    $(addprefix --lef ,$(SCAN_LEFS)) --rtl $(SCAN_RTL) --tolerance $(SCAN_TOLERANCE) $(addprefix --spares ,$(SCAN_SPARES))
 
 scan-sim:
 	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" SCAN_SEED=$(SCAN_SEED) SCAN_IDCODE=$(SCAN_IDCODE) SCAN_DESIGN=$(SCAN_DESIGN) \
