@@ -596,7 +596,8 @@ MODE is therefore set in one scan and START in a later one, and a new run
 needs START written 0 and then 1. A START written while MODE is 0 starts
 nothing, but the update stage keeps it, so a run then needs START written 0
 and then 1 with MODE at 1. A START that rises during a run is held, and its
-run starts once the B pass of the running one has ended.
+run starts once the B pass of the running one has ended. A START that rises
+while another is held replaces it, with its SELECT.
 
 SELECT is taken when the clk domain sees START rise and may be written in
 the same scan as START. Later writes act on the next START only. A run with SELECT 0 ends at

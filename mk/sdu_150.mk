@@ -50,7 +50,7 @@ GRADE150_IDCODE := 0x2534_A001
 GRADE150_FINAL   = SCAN_DEF=$(GRADE150_DIR)/6_final.def SCAN_NETLIST=$(GRADE150_DIR)/6_final.v \
                    SCAN_CHAINS=$(GRADE150_DIR)/sdu.scan_chains SCAN_DIR=$(GRADE150_DIR)/scan_final \
                    SCAN_SPARES=$(GRADE150_DIR)/views/sdu.spares SCAN_IDCODE=$(GRADE150_IDCODE) \
-                   SCAN_DESIGN=$(GRADE150_DESIGN)
+                   SCAN_DESIGN=$(GRADE150_DESIGN) SCAN_RTL=$(GRADE150_SRC)/rtl
 
 .PHONY: sdu150-scan-chains sdu150-scan-shift sdu150-scan-capture sdu150-bench-netlist sdu150-timing-model \
         sdu150-views sdu150-reset-x sdu150-reset-x-rtl sdu150-bench-random-state sdu150-floorplan \

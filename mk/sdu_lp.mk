@@ -48,7 +48,7 @@ lp: lp-src
 LP_FINAL = SCAN_DEF=$(LP_DIR)/6_final.def SCAN_NETLIST=$(LP_DIR)/6_final.v \
            SCAN_CHAINS=$(LP_DIR)/sdu.scan_chains SCAN_DIR=$(LP_DIR)/scan_final \
            SCAN_SPARES=$(LP_DIR)/views/sdu.spares SCAN_IDCODE=$(LP_IDCODE) \
-           SCAN_DESIGN=$(LP_DESIGN)
+           SCAN_DESIGN=$(LP_DESIGN) SCAN_RTL=$(LP_SRC)/rtl
 
 .PHONY: lp-scan-chains lp-scan-shift lp-scan-capture lp-bench-netlist lp-timing-model lp-views \
         lp-reset-x lp-reset-x-rtl lp-bench-random-state lp-floorplan lp-topmetal2 lp-equiv \

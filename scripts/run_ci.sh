@@ -152,8 +152,17 @@ step compact-signoff-early signoff_step signoff/sdu_compact.toml build/signoff/c
 wait $compact_function
 step compact-function signoff_verdict build/signoff/ci-compact-function
 
+# ---------------------------------------------------------------- RTL mends
+# The directed tests of the four mends on both levels that carry them, on
+# release 3.0's RTL, where each must fail, and the runner's fault cases
+step mends make mends
+step grade-mends make mends MENDS_DESIGN=eco/sdu_150/design.json
+step mends-before make mends-before
+step mends-faults make mends-faults
+
 # ---------------------------------------------------------------- low-power revision
-# Release 3.0's and 3.1's RTL in lock step, and its planted read-path fault
+# Release 3.0's RTL with the mends and release 3.2's in lock step, and its
+# planted read-path fault
 step lp-lockstep make lockstep
 step lp-lockstep-faults make lockstep-faults
 wait $lp_flow

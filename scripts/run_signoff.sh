@@ -180,6 +180,7 @@ step grade-clock-period-faults make sdu150-clock-period-faults
 step grade-floorplan make sdu150-floorplan
 step grade-sdc-faults make sdu150-sdc-faults
 step grade-topmetal2 make sdu150-topmetal2
+step grade-mends make mends MENDS_DESIGN=eco/sdu_150/design.json
 fi
 
 # ---------------------------------------------------------------- own checks of the compact outline
@@ -218,6 +219,8 @@ step lp-floorplan make lp-floorplan
 step lp-topmetal2 make lp-topmetal2
 step lp-lockstep make lockstep
 step lp-lockstep-faults make lockstep-faults
+step lp-mends make mends
+step mends-before make mends-before
 fi
 
 echo "failed steps:${failures:- none}"
