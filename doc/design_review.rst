@@ -258,3 +258,38 @@ run that covers each.
                    against hold (+0.088 ns in 3.0, free-to-gated paths).       root buffers are sized down. Hold cells count against the   sign-off slack and clocks checks
                                                                                budget, and every run gives their count and power.
    ====  ========  ==========================================================  ==========================================================  ==================================
+
+8 Findings on the RTL mends
+===========================
+
+The RTL mends of releases 2.1 and 3.2 (one MBIST run at a time, no pass
+started by a reset of one domain, the fail pulse of a record taken before a
+log reset, and bridge request fields that an APB reset leaves as they were)
+were reviewed against the interface specification, sections 3.4, 3.5, 6, 7
+and 8, by working reset and START cases through the mended RTL in
+simulation before the layouts. The findings and their fixes are listed
+below.
+
+.. table:: Review findings on the RTL mends
+
+   ====  ========  ==========================================================  ==========================================================  ==================================
+   No.   Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==================================
+   M1    high      ``rst_n`` for 100 ns in the B pass (or 20 clk cycles after  The clk controller also waits on the pclk controller's      make mends, test mbist_reset,
+                   A done), then START written 0 and 1: the reset clears A     busy flag, through a synchronizer of its own.               cases with ``rst_n`` in the B pass
+                   done, which then equals the idle pclk controller's                                                                      and at the end of the A pass
+                   returned level, so a new A pass runs beside the B pass and
+                   the run ends with MBIST_STATUS 0xF803.
+   M2    high      ``preset_n`` 8 ns after the request rises on a write of     The fields load only at the edge that raises the request,   make mends, test bridge_reset
+                   START_PATTERN: the fields, loaded while the request was     never in reset.
+                   low, take the pin registers' reset value one pclk edge
+                   later, 33 ps before the clk edge that samples them.
+   M3    medium    A START edge in the clk cycle that serves a held START is   The serve keeps a START edge of the same cycle pending.     make mends, test mbist_overlap,
+                   lost: the serve clears the pending flag over it.                                                                        16-point sweep around the serve
+   M4    low       Two STARTs during one run are not both served: the later    The interface specification, section 8.2, states that a     make mends, test mbist_overlap
+                   one replaces the held one, with its SELECT.                 START that rises while another is held replaces it.
+   M5    low       A log reset whose assertion falls in the setup and hold     None. The accept and the lost count both follow the         not covered (zero-delay
+                   window of the clk edge that accepts a fail record can give  asynchronous reset of the log. Deciding them from a log      simulation cannot show it)
+                   the record both a pulse and a lost count, or neither.       state synchronized into clk would move the decision by two
+                                                                               cycles; the window is one flip-flop's setup and hold.
+   ====  ========  ==========================================================  ==========================================================  ==================================

@@ -62,8 +62,10 @@ sdu150-scan-chains:
 sdu150-scan-shift:
 	$(MAKE) scan-sim $(GRADE150_FINAL)
 
+# 256 patterns, as for the compact outline: at the default 64 the grade's
+# chain order of release 2.1 reaches 17 of the 18 read ports
 sdu150-scan-capture:
-	$(MAKE) scan-capture $(GRADE150_FINAL) CAPTURE_DIR=$(GRADE150_DIR)/capture_final CAPTURE_BYPASS=1
+	$(MAKE) scan-capture $(GRADE150_FINAL) CAPTURE_DIR=$(GRADE150_DIR)/capture_final CAPTURE_BYPASS=1 CAPTURE_PATTERNS=256
 
 # TAP registers and the MBIST run at 150 MHz on the final netlist
 sdu150-bench-netlist:
@@ -137,7 +139,7 @@ sdu150-macro-lead-faults:
 .PHONY: sdu150-clock-period-faults
 
 sdu150-clock-period-faults: sdu150-src
-	sh tests/clock_period/period_cases.sh $(GRADE150_DESIGN) $(GRADE150_DIR)/6_final.v $(GRADE150_DIR)/sdu.scan_chains \
+	CAPTURE_PATTERNS=256 sh tests/clock_period/period_cases.sh $(GRADE150_DESIGN) $(GRADE150_DIR)/6_final.v $(GRADE150_DIR)/sdu.scan_chains \
 	    $(GRADE150_IDCODE) $(GRADE150_DIR)/period_cases $(GRADE150_DIR)/views/sdu.spares
 
 # ---------------------------------------------------------------- picture

@@ -87,7 +87,7 @@ expect fail scan_shift_wrong "the bench ran at clk period $wrong ns" \
 expect fail scan_entry_early "SCAN SHIFT FAIL: scan clocks 10.000 ns after scan mode" \
     scan-sim $scan SCAN_SIM_DIR="$work/scan_entry_early" SCAN_PLUSARGS=+early_clock_ns=10
 
-capture="scan-capture $scan CAPTURE_BYPASS=1 SCAN_SPARES=$spares"
+capture="scan-capture $scan CAPTURE_BYPASS=1 SCAN_SPARES=$spares CAPTURE_PATTERNS=${CAPTURE_PATTERNS:-64}"
 expect pass scan_capture "clk period $right ns as the bench printed it" \
     $capture CAPTURE_DIR="$work/scan_capture"
 expect fail scan_capture_wrong "the bench ran at clk period $wrong ns" \
