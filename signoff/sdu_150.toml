@@ -2,9 +2,9 @@
 # parallel MBIST A pass (-D load=mbist), each in a window of its own
 include = ["signoff/sdu_150.limits.toml", "signoff/sdu_power_$load.toml"]
 
-# The 150 MHz speed grade (release 2.0): release 1.0's RTL and bench with
-# ECO 1's two patches and the grade's IDCODE, built from RTL to GDS by the
-# flow with the grade's settings
+# The 150 MHz speed grade (release 2.1): release 1.0's RTL and bench with
+# ECO 1's two patches, the grade's IDCODE and the RTL mends, built from RTL
+# to GDS by the flow with the grade's settings
 design = "eco/sdu_150/design.json"
 
 [vars]

@@ -5,8 +5,9 @@
 # and IR drop are judged at the true power.
 include = ["signoff/sdu_lp.limits.toml", "signoff/sdu_power_$load.toml", "signoff/macro_power/sdu_lp_$load.toml"]
 
-# The low-power revision (release 3.1): release 3.0's function, outline and
-# pins, with power-only RTL changes and the revision's flow settings
+# The low-power revision (release 3.2): release 3.0's function with the RTL
+# mends, its outline and pins, with power-only RTL changes and the
+# revision's flow settings
 design = "eco/sdu_lp/design.json"
 
 [vars]
