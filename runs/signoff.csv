@@ -28,19 +28,19 @@ sdu_150,bench_mbist_a_start_ns,10024.4
 sdu_150,bench_mbist_cycles,20550
 sdu_150,bench_record_latency_cycles,7
 sdu_150,bench_records_per_shift,1
-sdu_150,cell_area_um2,688302
+sdu_150,cell_area_um2,701229
 sdu_150,core_area_um2,4.44915e+06
 sdu_150,die_area_um2,4.5345e+06
-sdu_150,excepted_endpoints,20531
+sdu_150,excepted_endpoints,20420
 sdu_150,exceptions,28
-sdu_150,hold_slack_ns,0.087697
+sdu_150,hold_slack_ns,0.067084
 sdu_150,max_delays_ns,77.967
 sdu_150,period_ns,6.667
-sdu_150,power_mw,89.6507
-sdu_150,setup_slack_ns,0.25805
-sdu_150,synth_cells,25273
-sdu_150,timed_endpoints,77786
-sdu_150,wire_length_um,3.18254e+06
+sdu_150,power_mw,89.7354
+sdu_150,setup_slack_ns,0.373625
+sdu_150,synth_cells,25735
+sdu_150,timed_endpoints,77949
+sdu_150,wire_length_um,3.23151e+06
 sdu_compact,bench_burst_end_ns,14705.3
 sdu_compact,bench_burst_start_ns,12005.1
 sdu_compact,bench_clocks_per_shift,2
@@ -133,17 +133,17 @@ sdu_lp,bench_mbist_a_start_ns,11691
 sdu_lp,bench_mbist_cycles,17458
 sdu_lp,bench_record_latency_cycles,7
 sdu_lp,bench_records_per_shift,1
-sdu_lp,cell_area_um2,657978
+sdu_lp,cell_area_um2,666563
 sdu_lp,core_area_um2,3.6837e+06
 sdu_lp,die_area_um2,3.7654e+06
-sdu_lp,excepted_endpoints,14222
+sdu_lp,excepted_endpoints,14082
 sdu_lp,exceptions,27
-sdu_lp,hold_slack_ns,0.060834
-sdu_lp,logic_power_mw,28.5725
+sdu_lp,hold_slack_ns,0.064731
+sdu_lp,logic_power_mw,29.2087
 sdu_lp,max_delays_ns,80.333
 sdu_lp,period_ns,8.333
-sdu_lp,power_mw,78.3443
-sdu_lp,setup_slack_ns,0.678746
-sdu_lp,synth_cells,24617
-sdu_lp,timed_endpoints,77707
-sdu_lp,wire_length_um,2.89293e+06
+sdu_lp,power_mw,78.986
+sdu_lp,setup_slack_ns,0.782689
+sdu_lp,synth_cells,24590
+sdu_lp,timed_endpoints,77870
+sdu_lp,wire_length_um,2.91338e+06
