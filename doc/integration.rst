@@ -620,7 +620,7 @@ were placed, and the spare-cell map in the views lists them.
 
 The supply pins are those of section 4 at the same x positions. The table
 gives the logic's and the macros' power, and the IR drop at the counted
-macro power (section 11), from release 3.0's runs 22 and 27 and the
+macro power (section 12), from release 3.0's runs 22 and 27 and the
 revision's sign-off run 30.
 
 .. table:: Power of release 3.0 and release 3.1
@@ -680,7 +680,73 @@ its registers, which capture sees. The chains are the revision's own, 16 of
 366 or 367 flip-flops with 123 lockup latches, and no chain ends on a flop
 of another clock than clk, since the scan outputs are timed against clk.
 
-11 Counted macro power of every release
+11 Releases 2.1 and 3.2, the RTL mends
+======================================
+
+Releases 2.1 and 3.2 are the 150 MHz grade and the low-power revision laid
+out anew with four RTL mends. A chip takes 2.1 in the place of 1.3 or 2.0
+and 3.2 in the place of 3.0 or 3.1 with no change of its floorplan, since
+the sign-off command's frozen check holds their ports, pin shapes, pin
+order and outline equal to 1.3's and 3.0's layouts. ``make sdu150`` and
+``make lp`` build them and their views into ``build/sdu_150/views`` and
+``build/sdu_lp/views``, and the chip closes its timing and generates its
+scan patterns with these views.
+
+11.1 What the chip sees
+-----------------------
+
+The table lists what changes at the ports and registers, as the interface
+specification gives it.
+
+.. table:: Behaviour of releases 2.1 and 3.2 against the releases before
+
+   ==========================================  ==============================================  ==============================================
+   Case                                        Releases 1.0 to 2.0, 3.0 and 3.1                Releases 2.1 and 3.2
+   ==========================================  ==============================================  ==============================================
+   IDCODE                                      0x1534_A001 (2.0), 0x2534_B001 (3.1)            0x2534_A001 (2.1), 0x3534_B001 (3.2)
+   START rising during a run                   can start an A pass beside the running B pass,  held until the B pass has ended; a later one
+                                               and the log macros then fail                    replaces it, with its SELECT
+   ``rst_n`` or ``preset_n`` alone in MBIST    can start a pass, and ``rst_n`` clears BDONE    starts no pass and leaves the other domain's
+   mode                                                                                        done bit and flags
+   A fail record that the FIFO takes just      no ``status_fail`` pulse and no count in        ``status_fail`` pulses
+   before a log reset                          LOST_RECORDS
+   ``preset_n`` during a write over the        the clk side can take another address or data   the write is performed or dropped as written
+   bridge
+   ==========================================  ==============================================  ==============================================
+
+A test program tells the releases apart by the IDCODE (interface
+specification, section 8.3). One that starts MBIST runs back to back, or
+resets one domain in MBIST mode, must wait for both done bits before the
+next START on a part that reads an earlier version.
+
+11.2 Timing and power
+---------------------
+
+The table gives each level's figures before and after the mends, from the
+sign-off runs 17 and 30 and this release's run 39. The mends add 28
+flip-flops and three synchronizers; the rest of each difference comes from
+the new placement and clock tree.
+
+.. table:: Releases 2.1 and 3.2 against 2.0 and 3.1
+
+   ==================================  ===============  ===============  ===============  ===============
+   Item                                Release 2.0      Release 2.1      Release 3.1      Release 3.2
+   ==================================  ===============  ===============  ===============  ===============
+   setup slack, slow corner            +0.258 ns        +0.374 ns        +0.679 ns        +0.783 ns
+   hold slack, fast corner             +0.088 ns        +0.067 ns        +0.061 ns        +0.065 ns
+   clock skew, slow corner             1.02 ns          1.10 ns          0.55 ns          0.40 ns
+   logic power, burst                  44.17 mW         44.25 mW         28.57 mW         29.21 mW
+   IR drop, burst                      0.191%           0.187%           0.161%           0.148%
+   IR drop, MBIST A pass               0.211%           0.184%           0.149%           0.157%
+   cells placed                        37,693           39,285           34,851           35,329
+   lockup latches                      113              117              123              127
+   ==================================  ===============  ===============  ===============  ===============
+
+The IR drops of releases 3.1 and 3.2 are at the macros' counted power and
+those of 2.0 and 2.1 at the power that the sign-off runs booked; section 12
+gives both for every release.
+
+12 Counted macro power of every release
 =======================================
 
 The sign-off power check books each SRAM macro's access energy from its
@@ -706,15 +772,18 @@ should take the counted figures.
    2.0      89.65 mW, 0.191%     106.31 mW, 0.200%    133.37 mW, 0.211%    156.37 mW, 0.225%
    3.0      71.16 mW, 0.158%     84.48 mW, 0.167%     105.97 mW, 0.142%    124.38 mW, 0.153%
    3.1      65.03 mW, not run    78.34 mW, 0.161%     100.77 mW, not run   119.19 mW, 0.149%
+   2.1      89.74 mW, 0.187%     106.39 mW, 0.194%    133.36 mW, 0.184%    156.37 mW, 0.195%
+   3.2      65.67 mW, not run    78.99 mW, 0.148%     101.39 mW, not run   119.81 mW, 0.157%
    =======  ===================  ===================  ===================  ===================
 
 The percentages are the static IR drop with ideal supplies at the taps. The
 figures of releases 1.0 to 3.0 are those of their sign-off records and of
-run 27; release 3.1's sign-off runs take the counted power themselves, so
-its booked drop is not computed and its booked figure is the power check's
-without the setting. Every drop is far inside the locked 1.6%.
+run 27, and those of 2.1 of run 39 and of run 38 on the same layout;
+the sign-off runs of releases 3.1 and 3.2 take the counted power
+themselves, so their booked drop is not computed and their booked figure
+is the power check's without the setting. Every drop is far inside the locked 1.6%.
 
-12 Not checked and open
+13 Not checked and open
 =======================
 
 These items were not checked or stay open; the README keeps the full list.

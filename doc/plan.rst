@@ -231,7 +231,11 @@ MBIST runs March C- on every macro at its port's functional clock: all 13 A
 ports in parallel on clk, then the five log B ports on pclk. At 10 operations
 a word over 512 words, the A pass takes 5,120 clk cycles and the B pass 5,120
 pclk cycles (12,288 clk cycles), so a run with its handshakes fits well under
-the 40,000-cycle limit.
+the 40,000-cycle limit. In releases 2.1 and 3.2 the clk controller starts a
+run only when the pclk controller has taken the A pass's done level and is
+idle, so the two ports of a log macro are never under test at once, and the
+start levels leave reset at 1, so a reset of one domain alone starts no
+pass.
 
 9 Power
 =======
