@@ -50,6 +50,14 @@ that decided something.
    30    8803018   sign-off     +0.679   0      +0.061   1         0      34,851, 70.9%     30_lp_signoff
    31    41137f4   sign-off     -        -      -        -         -      -                 30_lp_signoff
    32    e0607e8   release      +0.679   0      +0.061   1         0      34,851, 70.9%     30_lp_signoff
+   33    4139d85   2.1, final   +0.192   0      +0.082   -         0      37,942, 59.5%     33_mends
+   34    4139d85   3.2, final   +0.930   0      +0.086   -         0      34,994, 70.9%     33_mends
+   35    4139d85   sign-off     -        -      -        -         -      -                 33_mends
+   36    24e7b6e   2.1, final   +0.367   0      +0.050   0         0      39,285, 59.7%     33_mends
+   37    24e7b6e   3.2, final   +0.767   0      +0.070   3         0      35,329, 71.1%     33_mends
+   38    6a7b856   sign-off     +0.783   0      +0.065   -         -      35,329, 71.1%     33_mends
+   39    fea289e   sign-off     +0.783   0      +0.065   3         0      35,329, 71.1%     33_mends
+   40    5dee0fc   release      +0.783   0      +0.065   3         0      35,329, 71.1%     33_mends
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
@@ -98,3 +106,13 @@ rebuilt all seven layouts and recorded the revision, run 31 the earlier six
 configurations compared with their records on layouts equal to run 30's,
 and run 32 the revision's release run; their slack is the sign-off
 command's.
+
+Runs 33 to 40 carry the RTL mends into the 150 MHz grade (release 2.1) and
+the low-power revision (release 3.2). Runs 33 and 34 are the first layouts
+with the mends of commit 4139d85 and run 35 the grade's sign-off run on its
+layout, stopped after its crossings check failed; runs 36 and 37 are the
+final layouts, with the review's mends and the scan stitch reading each
+level's synchronizers. Runs 38 to 40 are the sign-off runs of both levels,
+run 39 on a clean checkout with its figures recorded and run 40 with the
+release bars; their rows give the revision's figures, and the grade's
+(+0.374 and +0.067 ns, 39,285 cells, 59.7%) are in the record.

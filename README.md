@@ -8,10 +8,14 @@ failing shift as a 160-bit record in SRAM for readout over APB, and locates
 blocked chains. It has a TAP, full scan and MBIST on its 13 SRAM macros, and
 is hardened as one flat level, `sdu`, in IHP SG13G2 at 120 MHz, as a
 second macro of the same function at 150 MHz, the speed grade `sdu_150`
-(release 2.0), as a third at 120 MHz in the lower strip of the cost-down
-chip, the compact outline `sdu_compact` (release 3.0), and as a revision of
-that macro that draws less power, the low-power revision `sdu_lp` (release
-3.1).
+(releases 2.0 and 2.1), as a third at 120 MHz in the lower strip of the
+cost-down chip, the compact outline `sdu_compact` (release 3.0), and as a
+revision of that macro that draws less power, the low-power revision
+`sdu_lp` (releases 3.1 and 3.2). Releases 2.1 and 3.2 carry four RTL mends:
+one MBIST run at a time, no MBIST pass started by a reset of one domain,
+the fail pulse of a record that the FIFO takes just before a log reset, and
+bridge request fields that an APB reset cannot change. Releases 1.0 to 1.3,
+2.0, 3.0 and 3.1 do not carry them.
 
 ![Routed block](doc/images/sdu_layout.png)
 
@@ -28,11 +32,12 @@ release 1.3 uses five of them to set the IDCODE version to 0x2 in metal
 
 ![Routed block of the 150 MHz grade](doc/images/sdu_150_layout.png)
 
-Release 2.0, the 150 MHz grade, is laid out anew from the same RTL in the
-same die, with the same ports, pins and supply taps, so that the chip takes
-either macro in the same place. Its SRAMs are clocked at least 1.0 ns ahead
-of each of their read registers, and its spare-cell clusters are placed
-with the logic before the clock tree.
+The 150 MHz grade is laid out anew from the same RTL in the same die, with
+the same ports, pins and supply taps, so that the chip takes either macro in
+the same place. Its SRAMs are clocked at least 1.0 ns ahead of each of their
+read registers, and its spare-cell clusters are placed with the logic before
+the clock tree. The picture shows release 2.1, the grade with the RTL mends,
+which also serves a chip that runs the macro of release 1.3 at 120 MHz.
 
 ![Routed block of the compact outline](doc/images/sdu_compact_layout.png)
 
@@ -44,10 +49,11 @@ placement is timed in every mode.
 
 ![Routed block of the low-power revision](doc/images/sdu_lp_layout.png)
 
-Release 3.1, the low-power revision, keeps release 3.0's function at every
-port, its timing, outline, pins and supply taps, and draws 28.57 mW in its
-logic in the all-fail burst against 3.0's 34.69 mW: 25 more clock gates
-hold 977 free-running flip-flops, and its clock tree is sized for power.
+The low-power revision keeps release 3.0's function at every port, its
+timing, outline, pins and supply taps, and draws less power: 25 more clock
+gates hold 977 free-running flip-flops, and its clock tree is sized for
+power. The picture shows release 3.2, the revision with the RTL mends, whose
+logic draws 29.21 mW in the all-fail burst (3.1: 28.57 mW, 3.0: 34.69 mW).
 
 ## Targets and results
 
@@ -57,50 +63,143 @@ signoff-record` on a clean checkout of commit d21de13 (sign-off run 11,
 rebuilt releases 1.0 to 1.3 to the same layouts and compared them with
 their records again, run 22 also release 2.0, and runs 30 and 31 rebuilt
 releases 1.0 to 3.0 to the same layouts and compared all six with their
-records. The release 2.0 column gives the 150 MHz grade's figures from
-the sign-off run 17 (`runs/16_grade_signoff.rst`), `make signoff-record`
-with the grade's configuration on a clean checkout of commit add7339. The
-release 3.0 column gives the compact macro's figures from the sign-off run
-22 (`runs/22_compact_signoff.rst`), `make signoff-record` on a clean checkout of commit 61549ec. The
-release 3.1 column gives the low-power revision's figures from the sign-off
-run 30 (`runs/30_lp_signoff.rst`), `make signoff-record` with its
-configuration on a clean checkout of commit 8803018; its IR drops are at the
-macros' counted power, which its load variants add, and the other columns'
-at the power that their sign-off runs booked (counted figures in run 27). Release 1.2's figures are in `runs/10_eco2.rst`, release 1.1's in
-`runs/09_eco1.rst` and release 1.0's in `runs/08_release.rst`. Slack is the
-worst over all four modes (func, shift, mbist, tap).
+records. The release 2.1 and 3.2 columns give the figures of the 150 MHz
+grade and the low-power revision with the RTL mends from the sign-off run
+39 (`runs/33_mends.rst`), `make signoff-record` with both levels'
+configurations on a clean checkout of commit fea289e, which rebuilt every
+other release to the same final DEFs. The release 3.0 column gives the
+compact macro's figures from the sign-off run 22
+(`runs/22_compact_signoff.rst`), `make signoff-record` on a clean checkout
+of commit 61549ec. The IR drops of release 3.2 are at the macros' counted
+power, which its load variants add, and the other columns' at the power
+that their sign-off runs booked (counted figures in runs 27 and 39).
+Release 3.1's figures are in `runs/30_lp_signoff.rst`, release 2.0's in
+`runs/16_grade_signoff.rst`, release 1.2's in `runs/10_eco2.rst`, release
+1.1's in `runs/09_eco1.rst` and release 1.0's in `runs/08_release.rst`.
+Slack is the worst over all four modes (func, shift, mbist, tap).
 
-| Target (Statement of Work) | Limit | Release 1.3, 120 MHz | Release 2.0, 150 MHz | Release 3.0, compact | Release 3.1, low power | Source |
+| Target (Statement of Work) | Limit | Release 1.3, 120 MHz | Release 2.1, 150 MHz | Release 3.0, compact | Release 3.2, low power | Source |
 |---|---|---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns (1.3, 3.0, 3.1), 6.667 ns (2.0) | setup slack +1.292 ns | setup slack +0.258 ns | setup slack +1.179 ns | setup slack +0.679 ns | runs 11, 17, 22, 30 |
-| Hold at the fast corner | 0 ns | hold slack +0.076 ns | hold slack +0.088 ns | hold slack +0.083 ns | hold slack +0.061 ns | runs 11, 17, 22, 30 |
-| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | slack positive in every mode | slack positive in every mode | slack positive in every mode | runs 11, 17, 22, 30 |
-| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 and 3.333 ns) | as SDC | sdc and constrained pass | sdc and constrained pass, the same budgets in ns | sdc and constrained pass, 1.3's constraints | sdc and constrained pass, 1.3's constraints | runs 11, 17, 22, 30 |
-| SRAM clock ahead of each read register, slow corner (grade) | 1.0 ns | 0.57 ns at the worst register | 1.158 ns at the worst of 672 registers | not required at 120 MHz | not required at 120 MHz | macro lead check, runs 17, 22 |
-| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 (3,766,000 for 3.0 and 3.1) | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | the same die, 54.56% at the floorplan | its own outline (4:1 strip kept by 1.0 to 2.0): die 4,238.88 x 888.30 um (3,765,397 um2, limit 3,766,000), 4.83:1, 65.83% at the floorplan (65.15% with 1.3's cells) | 3.0's outline, frozen against its layout (3,765,397 um2), 65.74% at the floorplan | runs 11, 17, 30, floorplan check |
-| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.3 pins equal to 1.2, 1.1 and 1.0 | floorplan check passes; ports, pins, pin order and outline equal 1.3's (frozen, 4 of 4; 387 LEF pins) | floorplan check passes with the outline's targets; ports and pin order equal 1.3's (frozen, 2 of 2); north and south pins' x, layers and shapes, every pin's edge and order equal 1.3's (pin check, 10 of 10) | ports, pins, pin order and outline equal 3.0's (frozen, 4 of 4) | runs 11, 17, 22, 30 |
-| Nothing on TopMetal2 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes | TopMetal2 check, runs 11, 17, 22, 30 |
-| Five supply taps per rail on TopMetal1 | 5 | 5 per rail | 5 per rail, at the same places | 5 per rail, at 1.3's x positions | 5 per rail, at 3.0's places | floorplan check, frozen |
-| Static IR drop, all-fail burst | 1.6% | 0.169% (2.03 mV at 71.5 mW) | 0.191% (2.29 mV at 89.7 mW) | 0.158% (1.90 mV at 71.2 mW) | 0.161% (1.93 mV at 78.34 mW with the macros' counted power) | runs 11, 17, 22, 30 |
-| Static IR drop, parallel MBIST A pass | 1.6% | 0.160% (1.93 mV at 106.0 mW) | 0.211% (2.53 mV at 133.4 mW) | 0.142% (1.71 mV at 106.0 mW) | 0.149% (1.78 mV at 119.19 mW, counted) | runs 11, 17, 22, 30 |
-| Logic power (all but the 13 macros), all-fail burst | 30.0 mW (3.1) | 35.01 mW | 44.17 mW at 150 MHz | 34.69 mW | 28.57 mW | runs 11, 17, 22, 30 |
-| Power with the macros' counted access energy, burst and MBIST A pass | stated | 84.79, 124.41 mW | 106.31, 156.37 mW | 84.48, 124.38 mW | 78.34, 119.19 mW | run 27, run 30 |
-| Size | about 30,000 cells | 25,330 in the reference netlist, 34,705 placed (897 spare cells and 414 ties among them, 5 and 4 of them used by 1.3) | 25,273 synthesized, 37,693 placed (897 spare cells and 414 ties among them) | 25,233 synthesized, 35,782 placed (884 spare cells and 408 ties among them) | 24,630 synthesized, 34,851 placed (975 spare cells and 450 ties among them) | runs 11, 17, 22, 29 |
-| Sustained rate | 2.0 clocks per shift | 2.000 | 2.000 | 2.000 | 2.000 | bench workload, runs 11, 17, 22, 30 |
-| Fail records in an all-fail burst | 1.0 per shift | 1.000 | 1.000 | 1.000 | 1.000 | bench workload, runs 11, 17, 22, 30 |
-| Latency, chain pin to FIFO | 7 cycles | 7 | 7 | 7 | 7 | bench workload, runs 11, 17, 22, 30 |
-| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | 20,550 at 150 MHz on the RTL and on the final netlist | 17,458 on the RTL and on the final netlist | 17,458 on the RTL and on the final netlist | bench mbist, netlist bench, runs 11, 17, 22, 30 |
-| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0; 138 unused spare flip-flops off the chains; description equal to 1.2's | 16, 366 to 367 flops, 113 lockup latches, its own description; 138 spare flip-flops off the chains; no chain ends on a read register | 16, 366 to 367 flops, 125 lockup latches, its own description; 136 spare flip-flops off the chains | 16, 366 to 367 flops, 123 lockup latches, its own description; 150 spare flip-flops off the chains; every chain ends on clk | scan chain check, runs 11, 17, 22, 30 |
-| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains at the grade's period; 5,864 of 5,864 flops, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains; 5,864 of 5,864 flops in each of 256 patterns, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains; 5,864 of 5,864 flops in each of 256 patterns, 0 unknown, 0 mismatches, 18 of 18 read ports covered | runs 11, 17, 22, 30 |
-| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | 18 of 18 at 6.667 ns; each run states its period and fails at 8.333 ns | 18 of 18 | 18 of 18 | runs 11, 17, 30, CI |
-| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | DRC (main and extra rules), LVS and antennas pass | DRC (main and extra rules), LVS and antennas pass | DRC (main and extra rules), LVS and antennas pass | runs 11, 17, 22, 30 |
-| Spare cells for metal-only changes | each kind within 200 um of every logic cell | 69 clusters, 193.9 um at most in 1.2; after 1.3 the unused mux2, buf4 and tie-high reach 588.4, 285.8 and 285.3 um in the south band (open) | 69 clusters placed with the logic, 194.5 um at most | 68 clusters placed with the logic, 196.1 um at most | 75 clusters placed with the logic and fixed, 186.9 um at most | spare-cell check, runs 10, 11, 17, 29 |
-| IDCODE | 0x2534_9001 (1.3), 0x1534_A001 (2.0) | reads 0x2534_9001; each version bit from one tie connection; a moved tie reads 0x3534_9001 | reads 0x1534_A001 (part number 0x534A) | reads 0x1534_B001 (part number 0x534B) | reads 0x2534_B001 (version 0x2 of part number 0x534B) | IDCODE cases, gatesim, scan shift, runs 11, 17, 22, 30 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 8.333 ns (1.3, 3.0, 3.2), 6.667 ns (2.1) | setup slack +1.292 ns | setup slack +0.374 ns | setup slack +1.179 ns | setup slack +0.783 ns | runs 11, 39, 22, 39 |
+| Hold at the fast corner | 0 ns | hold slack +0.076 ns | hold slack +0.067 ns | hold slack +0.083 ns | hold slack +0.065 ns | runs 11, 39, 22, 39 |
+| APB 50 MHz, TCK 20 MHz, shift and capture 25 MHz | met | slack positive in every mode | slack positive in every mode | slack positive in every mode | slack positive in every mode | runs 11, 39, 22, 39 |
+| Port budgets (chains 4.5, load 3.7/3.3, status 3.3, APB 8, TAP 20, scan 16 and 3.333 ns) | as SDC | sdc and constrained pass | sdc and constrained pass, the same budgets in ns | sdc and constrained pass, 1.3's constraints | sdc and constrained pass, 1.3's constraints | runs 11, 39, 22, 39 |
+| SRAM clock ahead of each read register, slow corner (grade) | 1.0 ns | 0.57 ns at the worst register | 1.170 ns at the worst of 672 registers | not required at 120 MHz | not required at 120 MHz | macro lead check, runs 39, 22 |
+| Outline 4:1 at 54% starting utilization, fixed at freeze | die 4,535,000 um2 (3,766,000 for 3.0 and 3.2) | die 4,238.88 x 1,069.74 um (4,534,499 um2), 53.94% | the same die, 54.70% at the floorplan | its own outline (4:1 strip kept by 1.0 to 2.0): die 4,238.88 x 888.30 um (3,765,397 um2, limit 3,766,000), 4.83:1, 65.83% at the floorplan (65.15% with 1.3's cells) | 3.0's outline, frozen against its layout (3,765,397 um2), 65.81% at the floorplan | runs 11, 39, 22, floorplan check |
+| Pin edges, macro orientation, Metal1 to TopMetal1 | plan | floorplan check passes; 1.3 pins equal to 1.2, 1.1 and 1.0 | floorplan check passes; ports, pins, pin order and outline equal 1.3's (frozen, 4 of 4; 387 LEF pins) | floorplan check passes with the outline's targets; ports and pin order equal 1.3's (frozen, 2 of 2); north and south pins' x, layers and shapes, every pin's edge and order equal 1.3's (pin check, 10 of 10) | ports, pins, pin order and outline equal 3.0's (frozen, 4 of 4) | runs 11, 39, 22, 39 |
+| Nothing on TopMetal2 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes | TopMetal2 check, runs 11, 39, 22, 39 |
+| Five supply taps per rail on TopMetal1 | 5 | 5 per rail | 5 per rail, at 1.3's places | 5 per rail, at 1.3's x positions | 5 per rail, at 3.0's places | floorplan check, frozen |
+| Static IR drop, all-fail burst | 1.6% | 0.169% (2.03 mV at 71.5 mW) | 0.187% (2.24 mV at 89.74 mW) | 0.158% (1.90 mV at 71.2 mW) | 0.148% (1.77 mV at 78.99 mW with the macros' counted power) | runs 11, 39, 22, 39 |
+| Static IR drop, parallel MBIST A pass | 1.6% | 0.160% (1.93 mV at 106.0 mW) | 0.184% (2.21 mV at 133.36 mW) | 0.142% (1.71 mV at 106.0 mW) | 0.157% (1.89 mV at 119.81 mW, counted) | runs 11, 39, 22, 39 |
+| Logic power (all but the 13 macros), all-fail burst | 30.0 mW (3.2) | 35.01 mW | 44.25 mW at 150 MHz | 34.69 mW | 29.21 mW | runs 11, 39, 22, 39 |
+| Power with the macros' counted access energy, burst and MBIST A pass | stated | 84.79, 124.41 mW | 106.39, 156.37 mW | 84.48, 124.38 mW | 78.99, 119.81 mW | runs 27, 39 |
+| Size | about 30,000 cells | 25,330 in the reference netlist, 34,705 placed (897 spare cells and 414 ties among them, 5 and 4 of them used by 1.3) | 25,735 synthesized, 39,285 placed (897 spare cells and 414 ties among them) | 25,233 synthesized, 35,782 placed (884 spare cells and 408 ties among them) | 24,590 synthesized, 35,329 placed (975 spare cells and 450 ties among them) | runs 11, 39, 22, 39 |
+| Sustained rate | 2.0 clocks per shift | 2.000 | 2.000 | 2.000 | 2.000 | bench workload, runs 11, 39, 22, 39 |
+| Fail records in an all-fail burst | 1.0 per shift | 1.000 | 1.000 | 1.000 | 1.000 | bench workload, runs 11, 39, 22, 39 |
+| Latency, chain pin to FIFO | 7 cycles | 7 | 7 | 7 | 7 | bench workload, runs 11, 39, 22, 39 |
+| MBIST on all 13 macros | < 40,000 cycles | 17,458 (RTL); gate simulation passes | 20,550 at 150 MHz on the RTL and on the final netlist | 17,458 on the RTL and on the final netlist | 17,458 on the RTL and on the final netlist | bench mbist, netlist bench, runs 11, 39, 22, 39 |
+| Scan chains | 16, spread <= 4 | 16, 366 to 367 flops, 107 lockup latches, as in 1.0; 138 unused spare flip-flops off the chains; description equal to 1.2's | 16, 368 to 369 flops, 117 lockup latches, its own description; 138 spare flip-flops off the chains; no chain ends on a read register | 16, 366 to 367 flops, 125 lockup latches, its own description; 136 spare flip-flops off the chains | 16, 368 to 369 flops, 127 lockup latches, its own description; 150 spare flip-flops off the chains; every chain ends on clk | scan chain check, runs 11, 39, 22, 39 |
+| Scan shift and capture on the final netlist | pass | all 16 chains; 5,864 of 5,864 flops compared, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains at the grade's period; 5,892 of 5,892 flops in each of 256 patterns, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains; 5,864 of 5,864 flops in each of 256 patterns, 0 unknown, 0 mismatches, 18 of 18 read ports covered | all 16 chains; 5,892 of 5,892 flops in each of 256 patterns, 0 unknown, 0 mismatches, 18 of 18 read ports covered | runs 11, 39, 22, 39 |
+| Resets at minimum length from a random start | pass | rst_core, rst_apb, rst_min from start states 1, 2, 3 in both simulators: 18 of 18 | 18 of 18 at 6.667 ns; each run states its period and fails at 8.333 ns | 18 of 18 | 18 of 18 | runs 11, 39, CI |
+| DRC and LVS | clean | DRC (main and extra rules) and LVS pass | DRC (main and extra rules), LVS and antennas pass | DRC (main and extra rules), LVS and antennas pass | DRC (main and extra rules), LVS and antennas pass | runs 11, 39, 22, 39 |
+| Spare cells for metal-only changes | each kind within 200 um of every logic cell | 69 clusters, 193.9 um at most in 1.2; after 1.3 the unused mux2, buf4 and tie-high reach 588.4, 285.8 and 285.3 um in the south band (open) | 69 clusters placed with the logic, 194.2 um at most | 68 clusters placed with the logic, 196.1 um at most | 75 clusters placed with the logic and fixed, 190.6 um at most | spare-cell check, runs 10, 11, 39, 22 |
+| RTL mends: one MBIST run at a time, no pass started by a reset of one domain, the fail pulse at a log reset, bridge request fields at an APB reset | interface specification, sections 3.4, 6, 8.2 and 8.4 | not carried | carried; the four tests pass (make mends, 8 of 8 runs) | not carried; the four tests fail on its RTL (make mends-before, 8 of 8 runs fail) | carried; the four tests pass (8 of 8 runs) | runs 39, CI |
+| IDCODE | 0x2534_9001 (1.3), 0x1534_A001 (2.0); later dies count their versions (interface specification, section 8.3) | reads 0x2534_9001; each version bit from one tie connection; a moved tie reads 0x3534_9001 | reads 0x2534_A001 (version 0x2 of part number 0x534A) | reads 0x1534_B001 (part number 0x534B) | reads 0x3534_B001 (version 0x3 of part number 0x534B) | IDCODE cases, gatesim, scan shift, runs 11, 39, 22, 39 |
 | Metal-only change (release 1.3) | no cell added, removed, moved or resized; Via3 and above, base layers unchanged; nets rerouted = change list | 0, 0, 0, 0; 14 of 14 frozen items; 18 of 18 nets | not applicable | not applicable | not applicable | frozen, run 11 |
+
+## Releases 2.1 and 3.2, the RTL mends
+
+Releases 2.1 and 3.2 are commit 5dee0fc. They are the 150 MHz grade
+(`sdu_150`) and the low-power revision (`sdu_lp`) with four RTL mends, each
+laid out anew from its RTL by the same flow with the level's settings and
+signed off again. The frozen RTL of release 1.0 is unchanged: the mends are
+patches in `eco/mends/` that both levels apply after their own
+(`mbist.patch`, `capture.patch` and `apb.patch`, with `mbist_lp.patch` in
+place of `mbist.patch` on the revision, whose march state is behind a
+gate). Releases 1.0 to 1.3, 2.0, 3.0 and 3.1 do not carry the mends. Release
+2.1 fits the place of 2.0 and of 1.3 (the same die, ports, pins and supply
+taps), and release 3.2 the place of 3.0 and 3.1. `make sdu150` and `make lp`
+build them and their hand-off views; releases 2.0 and 3.1 build at commit
+34aff6b.
+
+The mends:
+
+- MBIST (interface specification, sections 7, 8.2 and 8.4): the clk
+  controller starts a run only once the pclk controller has returned the A
+  done level and is idle, so a START that rises during a run is held until
+  the B pass has ended and no A pass runs beside a B pass on the log macros.
+  SELECT is taken with the START edge. The start levels cross through
+  synchronizers that leave reset at 1, so a reset of one domain alone
+  starts no pass, and B done clears when a new run's A pass starts rather
+  than with A done, which `rst_n` clears.
+- Capture (section 3.4): `status_fail` comes from the record's accept,
+  registered under the clk domain's own reset, so a record that the FIFO
+  took just before a log reset still pulses it.
+- Bridge (section 6): the request's address, write flag and data have no
+  reset and load only at the edge that raises the request, so a reset of
+  the APB domain alone cannot change them while the clk side samples them.
+
+`make mends` runs four directed tests (`tb/mends/`), one for each fault
+with the cases that showed it and sweeps around them, in a compiled and an
+event-driven build: 8 of 8 runs pass on each level, and `make mends-before`
+runs them on release 3.0's RTL, where all 8 fail. The locked bench's twelve
+runs pass on both levels, and `make lockstep` runs release 3.0's RTL with
+the same mends against 3.2's in lock step (82 of 82 runs), so the power
+patches still change no port. The review of the mended RTL (design review,
+section 8) found M1 to M5. M1 to M4 are mended or specified and covered by
+the tests; M5, a log reset whose assertion falls within one flip-flop's
+setup and hold window at the record's accept, stays open.
+
+What differs from releases 2.0 and 3.1, from the sign-off runs 17 and 30
+and this release's run 39:
+
+| Item | Release 2.0 | Release 2.1 | Release 3.1 | Release 3.2 |
+|---|---|---|---|---|
+| IDCODE | 0x1534_A001 | 0x2534_A001 | 0x2534_B001 | 0x3534_B001 |
+| Setup, hold slack (ns) | +0.258, +0.088 | +0.374, +0.067 | +0.679, +0.061 | +0.783, +0.065 |
+| Logic power, burst | 44.17 mW | 44.25 mW | 28.57 mW | 29.21 mW |
+| Power, burst and MBIST A pass | 89.65, 133.4 mW (booked) | 89.74, 133.36 mW (booked) | 78.34, 119.19 mW (counted) | 78.99, 119.81 mW (counted) |
+| IR drop, burst and MBIST A pass | 0.191%, 0.211% | 0.187%, 0.184% | 0.161%, 0.149% | 0.148%, 0.157% |
+| Cells, synthesized and placed | 25,273, 37,693 | 25,735, 39,285 | 24,617, 34,851 | 24,590, 35,329 |
+| Lockup latches | 113 | 117 | 123 | 127 |
+| Clock skew, slow corner (sign-off) | 1.02 ns | 1.10 ns | 0.55 ns | 0.40 ns |
+
+The mends add 28 flip-flops and three synchronizers; the rest of the
+differences come from the new placement and clock tree of each layout.
+Synthesis of the grade restructured its logic (462 more cells, 0.25% more
+area), and the route stage's hold repair of 2.1 added 867 buffers. The
+revision's logic power rose by 0.64 mW, 0.43 mW of it in a clock tree of
+1,466 buffers against 1,318, and stays under its goal of 30.0 mW. No ECO or
+metal-change script became unneeded: both levels are laid out from RTL by
+the flow as before, and ECO 1 to ECO 3 still build releases 1.1 to 1.3.
+
+It rests on the sign-off run 39 (`runs/33_mends.rst`): `make
+signoff-record` with `SIGNOFF_CONFIGS="sdu_lp sdu_150"` on a clean checkout
+of commit fea289e, which rebuilt all seven layouts with an empty build
+folder (releases 1.0 to 1.3 and 3.0 to the same final DEFs as before) and
+ran the sign-off command on both levels with both power loads, gave
+
+    SIGNOFF PASS sdu_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS sdu_150: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the MBIST load passing power and IR and every own check of both
+layouts passing, and recorded their figures (rows in runs/signoff.csv,
+commit 5dee0fc). Its first sign-off pass ran with `HOME` unset, where the
+LVS check's Magic crashes on start, and failed LVS on both levels; the
+sign-off part ran again on the same build with `HOME` set to an empty
+folder, as CI sets it. On that build, with the commit that holds the rows, the
+sign-off command with `--release` gave (run 40), with the records compared
+(24 of 24 and 23 of 23 figures),
+
+    SIGNOFF PASS sdu_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sdu_150: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing is pending: `signoff/pending` and `tb/pending` do not exist.
 
 ## Release 3.1, the low-power revision
 
-Release 3.1 is commit e0607e8. It is the low-power revision `sdu_lp`
+Release 3.1 is commit e0607e8; since release 3.2 the level `sdu_lp`
+builds 3.2, and release 3.1 builds at commit 34aff6b. It is the low-power revision `sdu_lp`
 of the compact macro: release 3.0's function at every port on every cycle,
 its timing at 120 MHz with 1.3's constraints, its outline, pins, pin
 shapes and supply taps, with power-only RTL changes, built from RTL to GDS
@@ -238,7 +337,8 @@ Nothing is pending: `signoff/pending` and `tb/pending` do not exist.
 
 ## Release 2.0, the 150 MHz grade
 
-Release 2.0 is commit 3bbf868. It is the speed grade `sdu_150`: a second
+Release 2.0 is commit 3bbf868; since release 2.1 the level `sdu_150`
+builds 2.1, and release 2.0 builds at commit 34aff6b. It is the speed grade `sdu_150`: a second
 macro of the function of release 1.3 (release 1.0's RTL with ECO 1's
 scan-mode read bypass) that closes clk at 150 MHz (6.667 ns) at the slow
 corner, built from RTL to GDS by the same flow with the grade's settings
@@ -404,8 +504,8 @@ fixed at the freeze: a core of 4,218.72 um by 1,054.62 um in a die of
 and the sign-off goal bounds for releases 1.0 to 2.0. The compact outline
 (release 3.0) has the lower strip's own outline, a core of 4,218.72 um by
 873.18 um in a die of 4,238.88 um by 888.30 um, bounded by its own goal,
-and the low-power revision (release 3.1) keeps it, frozen against 3.0's
-layout.
+and the low-power revision (releases 3.1 and 3.2) keeps it, frozen
+against 3.0's layout.
 
 Closed:
 
@@ -414,8 +514,9 @@ Closed:
   the run length of each MBIST pass, the test sequences and the read bypass
   of release 1.1. Every review finding, R1 to R8, C1 to C6, E1 to E5 of
   ECO 1, S1 to S4 of ECO 2, T1 to T5 of ECO 3, G1 to G5 of the 150 MHz
-  grade, A1 to A5 of the compact outline and P1 to P5 of the low-power
-  revision, is covered by a named bench run or check.
+  grade, A1 to A5 of the compact outline, P1 to P5 of the low-power
+  revision and M1 to M4 of the RTL mends, is covered by a named bench run
+  or check; M5 is open.
 - RTL of every unit at full size, a reference model and a twelve-run
   self-checking testbench, also run from a random register state.
 - Scan enable is timed in the shift mode at 25 MHz and built as a spine with
@@ -499,9 +600,24 @@ Closed:
   (`make macro-power`), with their fault cases. The revision's load
   variants add the counted power through `power.macro_mw`, so its IR is
   judged at the true power; every release's booked and counted power and
-  the IR drop at each are in the integration notes, section 11, and run 27.
+  the IR drop at each are in the integration notes, section 12, and runs 27 and 39.
 - The scan stitch ends no chain on a flop of another clock than clk, which
   the scan outputs are timed against.
+- The RTL mends of releases 2.1 and 3.2 (`eco/mends/`): one MBIST run at a
+  time with a START that rises during a run held until its B pass ends, no
+  pass started by a reset of one domain and no done bit or flag of the
+  other domain changed by it, the fail pulse of a record that the FIFO took
+  before a log reset, and bridge request fields that an APB reset cannot
+  change under the clk side's sample. Each fault has a directed test
+  (`make mends`, 8 of 8 runs on each level), which fails on release 3.0's
+  RTL (`make mends-before`); the runner fails on a missing file or summary
+  line, a crash and a time-out (`make mends-faults`). The interface
+  specification states the behaviour (sections 8.2 and 8.4) and which
+  releases carry it (section 8.3).
+- The scan stitch and the chain check read the synchronizers of each
+  level's synthesized RTL, so the mends' new synchronizers keep their first
+  stage ahead of the second; releases 1.0 to 1.3 and 3.0 rebuild to the
+  same final DEFs.
 - CI under its 20-minute aim: 37 of 37 steps in 643 s alone on a
   clean clone of 3483f56 (`runs/ci_steps.rst`), with the revision's RTL
   checks, flow through placement, pin check, placed equivalence, lock step
@@ -517,16 +633,31 @@ Closed:
 Open:
 
 - `make signoff` and `make release` over all seven configurations were not
-  run for release 3.1. Run 30 rebuilt all seven layouts from a clean
-  checkout (releases 1.0 to 3.0 to the same final DEFs) and signed off the
-  revision alone; run 31 compared the other six with their records on
-  layouts rebuilt from a clean checkout of 41137f4, equal to run 30's, with
-  SIGNOFF PASS for each and both power loads. Releases 1.0 to 3.0 took the
-  release bars at their own releases.
-- The revision's clock skew at the slow corner is 0.55 ns against 3.0's
-  0.24 ns, between gated and free branches, and its setup slack on the
-  tap mode's scan-mode spine is +0.679 ns at sign-off against 3.0's +1.179
-  ns; both pass sign-off. The leaf sizing was tried at one arrival bound (30 ps) only.
+  run for releases 2.1 and 3.2. Run 39 rebuilt all seven layouts from a
+  clean checkout, releases 1.0 to 1.3 and 3.0 to the same final DEFs as runs
+  30 and 31 (md5 3ebd654d, f41981b3, 728d2fbb, a31235a4, dc20644d), and
+  signed off the two levels with the mends; the other five were not run
+  again, and their sign-off rests on run 31, which compared them with their
+  records on those same layouts. Releases 1.0 to 3.0 took the release bars
+  at their own releases.
+- The revision's clock skew at the slow corner is 0.40 ns in release 3.2
+  (3.1: 0.55 ns) against 3.0's 0.24 ns, between gated and free branches,
+  and its setup slack is +0.783 ns at sign-off against 3.0's +1.179 ns;
+  both pass sign-off. The leaf sizing was tried at one arrival bound (30 ps)
+  only.
+- Review finding M5 of the RTL mends: a log reset whose assertion falls in
+  the setup and hold window of the clk edge that accepts a fail record can
+  give that record both a `status_fail` pulse and a LOST_RECORDS count, or
+  neither, since the accept and the lost count both follow the log's
+  asynchronous reset. Zero-delay simulation cannot show it, and no test
+  covers it.
+- The mend tests see the outcome of a START that rises in the very cycle
+  that serves a held START only from outside, where a START replaced just
+  before that cycle looks the same; only a lost START fails the test. The
+  200 us watch after a reset alone was never seen to catch a pass that
+  started later than the earlier 30 us watch would have. The bridge test
+  checks the structural hazard on named RTL signals and models no
+  metastability.
 - The power setting `power.macro_mw` adds one value to every instance of a
   macro, so in the burst the idle store macros of half 1 carry 0.86 mW each
   that they do not draw; the total and the MBIST spread are right.
@@ -543,9 +674,9 @@ Open:
   commit that holds its rows; releases 1.0 to 1.3 and 2.0 took the release
   bars at their own releases and compare equal to their records in run 22.
 - The capture test's default of 64 patterns covers 17 of 18 read ports on
-  the compact netlist (slice 2's log port B is first reached by pattern 71),
-  so the compact outline's test runs 256 patterns; releases 1.1 to 2.0 keep
-  64.
+  the compact netlist (slice 2's log port B is first reached by pattern 71)
+  and on release 2.1's, so the compact outline, the revision and release
+  2.1 run 256 patterns; releases 1.1 to 2.0 keep 64.
 - The floorplan check derives the compact outline's keep-out regions with
   the floorplan's own procedure from the level's settings, so it holds the
   rows to the settings but does not check that procedure independently.
@@ -621,12 +752,12 @@ Open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | reference model and self-checking top-level testbench; `tb/lockstep/`: the lock-step wrapper and random test of releases 3.0 and 3.1; `tb/monitor/`: the macro access counters |
-| `tests/` | scan shift, capture, four-state reset and timing-model testbenches; IDCODE cases; faulty-input cases of the spare-cell, scan, reference, pin position, power-group, macro-power and lock-step checks |
+| `tb/` | reference model and self-checking top-level testbench; `tb/lockstep/`: the lock-step wrapper and random test of releases 3.0 and 3.2; `tb/monitor/`: the macro access counters; `tb/mends/`: the directed tests of the RTL mends |
+| `tests/` | scan shift, capture, four-state reset and timing-model testbenches; IDCODE cases; faulty-input cases of the spare-cell, scan, reference, pin position, power-group, macro-power, lock-step and mend-test checks |
 | `constraints/` | SDC for the modes func, shift, mbist and tap; `constraints/sdu_150/`: the 150 MHz grade's mode files and figures |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, ECO and view scripts; `flow/sdu/grades/`: settings of the 150 MHz grade, the compact outline and the low-power revision |
-| `mk/` | make includes of the timing model check, ECO 1, ECO 2, ECO 3 and its reference netlist, the spare-cell check, the 150 MHz grade, the compact outline, the low-power revision, the lock-step comparison and the power reports |
-| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description (also used by ECO 2); `eco/eco3/`: ECO 3's patches, design description and change list; `eco/sdu_150/`: the 150 MHz grade's IDCODE and bench patches and design description; `eco/sdu_compact/`: the compact outline's IDCODE patches, design description and the excerpt of release 1.3's pins; `eco/sdu_lp/`: the low-power revision's IDCODE and power patches, design description and the excerpt of release 3.0's pins |
+| `mk/` | make includes of the timing model check, ECO 1, ECO 2, ECO 3 and its reference netlist, the spare-cell check, the 150 MHz grade, the compact outline, the low-power revision, the lock-step comparison, the mend tests and the power reports |
+| `eco/` | ECO 1: patches of the frozen RTL and bench, and their design description (also used by ECO 2); `eco/eco3/`: ECO 3's patches, design description and change list; `eco/sdu_150/`: the 150 MHz grade's IDCODE and bench patches and design description; `eco/sdu_compact/`: the compact outline's IDCODE patches, design description and the excerpt of release 1.3's pins; `eco/sdu_lp/`: the low-power revision's IDCODE and power patches, design description and the excerpt of release 3.0's pins; `eco/mends/`: the RTL mends of releases 2.1 and 3.2 |
 | `scripts/` | the project's own checks and the CI and sign-off drivers |
 | `signoff/` | sign-off configuration and locked limits; `signoff/macro_power/`: the macros' counted power of each level and load (written by `make macro-power`); `signoff/true_power/`: releases 1.0 to 3.0 at that power |
 | `doc/` | specification, interface, design review and integration notes |
@@ -641,17 +772,18 @@ eco1` applies ECO 1 to that routed database and writes release 1.1's GDS and
 views, `make eco2` applies ECO 2 to release 1.1's and writes release 1.2's
 with the spare-cell map, `make eco3` applies ECO 3's change list to release
 1.2's and writes release 1.3's, `make sdu150` builds the 150 MHz grade from
-its RTL to GDS and views (release 2.0), and `make compact` the compact
-outline (release 3.0), and `make lp` the low-power revision (release 3.1).
+its RTL to GDS and views (release 2.1), `make compact` the compact outline
+(release 3.0), and `make lp` the low-power revision (release 3.2).
 `make signoff` rebuilds all seven and runs the sign-off command on
 `sdu_lp`, `sdu_compact`, `sdu_150`, `sdu`, `sdu_eco1`, `sdu_eco2` and
 `sdu_eco3`, three at a time, with both power loads, comparing each with its
 record, and the project's own checks of each layout; `SIGNOFF_CONFIGS` may
 name a subset. `make signoff-record` does the same and records the figures
-of `sdu_lp`, and `make release` takes the release bars. Run 30, `make
-signoff-record` with `SIGNOFF_CONFIGS=sdu_lp` on a clean checkout, took
-63 minutes, of which the seven layouts took about 30; a run
-over all seven configurations was not made for release 3.1 (run 22 took
+of `sdu_150` and `sdu_lp`, and `make release` takes the release bars. Run 39, `make
+signoff-record` with `SIGNOFF_CONFIGS="sdu_lp sdu_150"` on a clean
+checkout, took 21 minutes for the seven layouts and 57 minutes for the two
+sign-off runs with both loads and the own checks of both layouts; a run over
+all seven configurations was not made for releases 2.1 and 3.2 (run 22 took
 199.5 minutes over six). `make power-groups` and `make macro-power` give
 the power by group and the macros' counted power of sign-off runs.
 
@@ -664,8 +796,10 @@ outline's and the revision's pin checks against the excerpts of 1.3's and
 3.0's pins, the equivalence of each placed netlist, the early sign-off run
 of each, the scan chain, shift and capture checks and the four-state reset
 runs on release 1.0's placed netlist, the random-state reset runs of each
-level, ECO 1's wrapper proofs and the lock-step comparison of 3.0's and
-3.1's RTL with its planted fault. On a clean clone of 3483f56, alone, it
+level, ECO 1's wrapper proofs, the lock-step comparison of 3.0's RTL
+with the mends and 3.2's with its planted fault, and the mend tests on both
+levels that carry the mends, on release 3.0's RTL and on the runner's
+faulty inputs. On a clean clone of 3483f56, alone, it
 passed 37 of 37 steps in 643 s, under its 20-minute aim;
 `runs/ci_steps.rst` gives each step's time and the critical path. The routed
 releases and every check that reads a routed layout (the frozen, equivalence
