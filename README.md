@@ -618,10 +618,10 @@ Closed:
   level's synthesized RTL, so the mends' new synchronizers keep their first
   stage ahead of the second; releases 1.0 to 1.3 and 3.0 rebuild to the
   same final DEFs.
-- CI under its 20-minute aim: 37 of 37 steps in 643 s alone on a
-  clean clone of 3483f56 (`runs/ci_steps.rst`), with the revision's RTL
-  checks, flow through placement, pin check, placed equivalence, lock step
-  and early sign-off; the routed releases and the checks of routed layouts
+- CI under its 20-minute aim: 41 of 41 steps in 548 s alone on a
+  clean clone of 44dca26 (`runs/ci_steps.rst`), with the revision's RTL
+  checks, flow through placement, pin check, placed equivalence, lock step,
+  the mend tests and early sign-off; the routed releases and the checks of routed layouts
   run in `make signoff`.
 - Flow from RTL to GDS and hand-off views in about five minutes, ECO 1 in
   two and a half more, ECO 2 in about four, ECO 3 in about three, the
@@ -799,8 +799,8 @@ runs on release 1.0's placed netlist, the random-state reset runs of each
 level, ECO 1's wrapper proofs, the lock-step comparison of 3.0's RTL
 with the mends and 3.2's with its planted fault, and the mend tests on both
 levels that carry the mends, on release 3.0's RTL and on the runner's
-faulty inputs. On a clean clone of 3483f56, alone, it
-passed 37 of 37 steps in 643 s, under its 20-minute aim;
+faulty inputs. On a clean clone of 44dca26, alone, it
+passed 41 of 41 steps in 548 s, under its 20-minute aim;
 `runs/ci_steps.rst` gives each step's time and the critical path. The routed
 releases and every check that reads a routed layout (the frozen, equivalence
 and full sign-off runs, the spare-cell checks, the IDCODE cases, the chains,
