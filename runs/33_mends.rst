@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================================
-Runs 33 to 40: the RTL mends in the grade and the revision (2.1, 3.2)
+Runs 33 to 41: the RTL mends in the grade and the revision (2.1, 3.2)
 =====================================================================
 
 Four faults lay in the RTL that every release shares. A START that rose
@@ -55,7 +55,7 @@ for each. Runs 36 and 37 are the final layouts, run 38 the sign-off command
 on both, run 39 the recorded sign-off on a clean checkout and run 40 the
 release run.
 
-.. table:: Runs 33 to 40
+.. table:: Runs 33 to 41
 
    ===  ========  =====================  ===========  ===========  ========  ================  =====================================
    Run  Commit    Level, stage           Setup (ns)   Hold (ns)    Overflow  Cells, util.      Result
@@ -71,10 +71,12 @@ release run.
                                          +0.783       +0.065
    40   5dee0fc   both, release          +0.374,      +0.067,      -         -                 SIGNOFF PASS, 31 each
                                          +0.783       +0.065
+   41   5dee0fc   1.0 to 1.3, 3.0        -            -            -         -                 SIGNOFF PASS each, records equal
    ===  ========  =====================  ===========  ===========  ========  ================  =====================================
 
 Slack of runs 33 to 37 is the flow's, the worst over the four modes; that of
-runs 38 to 40 the sign-off command's. Overflow is the global route's after
+runs 38 to 40 the sign-off command's. Run 41 compared the five releases
+without the mends with their records (section 4). Overflow is the global route's after
 its repair; detailed routing cleared the revision's three tracks. Run 38
 passed every check of both levels but the record, whose figures were those
 of releases 2.0 and 3.1 (``excepted_endpoints`` 20,420 against 20,531 and
@@ -227,11 +229,21 @@ commit 5dee0fc, which holds the recorded rows::
    SIGNOFF PASS sdu_lp: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS sdu_150: 31 passed; not applicable: rebuilt, levels, faults
 
+Run 41 is ``make signoff`` with the other five configurations on run 39's
+build at commit 5dee0fc. It compared each with its record (23 of 23
+figures each) and ran both power loads and every own check of the five
+layouts: 65 of 65 steps in 4,885 s, 3,876 s of it in the sign-off runs::
+
+   SIGNOFF PASS sdu_compact: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sdu_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
 5 Not run or unchecked
 ======================
 
-Releases 1.0 to 1.3 and 3.0 were rebuilt by run 39 to the same final DEFs
-as runs 30 and 31 (md5 3ebd654d, f41981b3, 728d2fbb, a31235a4, dc20644d)
-but not signed off again; their sign-off rests on run 31 on those layouts.
-Review finding M5 (a log reset within one flip-flop's setup and hold window
-at a record's accept) is neither mended nor covered by a test.
+``make signoff`` over all seven was not run as one run, and ``make
+release`` was run on the two recorded levels only. Review finding M5 (a log
+reset within one flip-flop's setup and hold window at a record's accept) is
+neither mended nor covered by a test.

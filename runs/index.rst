@@ -58,6 +58,7 @@ that decided something.
    38    6a7b856   sign-off     +0.783   0      +0.065   -         -      35,329, 71.1%     33_mends
    39    fea289e   sign-off     +0.783   0      +0.065   3         0      35,329, 71.1%     33_mends
    40    5dee0fc   release      +0.783   0      +0.065   3         0      35,329, 71.1%     33_mends
+   41    5dee0fc   sign-off     -        -      -        -         -      -                 33_mends
    ====  ========  ===========  =======  =====  =======  ========  =====  ================  ==================
 
 Hold before the clock tree is read with ideal clocks and is repaired after
@@ -115,4 +116,6 @@ final layouts, with the review's mends and the scan stitch reading each
 level's synchronizers. Runs 38 to 40 are the sign-off runs of both levels,
 run 39 on a clean checkout with its figures recorded and run 40 with the
 release bars; their rows give the revision's figures, and the grade's
-(+0.374 and +0.067 ns, 39,285 cells, 59.7%) are in the record.
+(+0.374 and +0.067 ns, 39,285 cells, 59.7%) are in the record. Run 41
+compared releases 1.0 to 1.3 and 3.0 with their records on run 39's
+build.

@@ -63,7 +63,7 @@ signoff-record` on a clean checkout of commit d21de13 (sign-off run 11,
 rebuilt releases 1.0 to 1.3 to the same layouts and compared them with
 their records again, run 22 also release 2.0, and runs 30 and 31 rebuilt
 releases 1.0 to 3.0 to the same layouts and compared all six with their
-records. The release 2.1 and 3.2 columns give the figures of the 150 MHz
+records, as runs 39 and 41 did for releases 1.0 to 1.3 and 3.0. The release 2.1 and 3.2 columns give the figures of the 150 MHz
 grade and the low-power revision with the RTL mends from the sign-off run
 39 (`runs/33_mends.rst`), `make signoff-record` with both levels'
 configurations on a clean checkout of commit fea289e, which rebuilt every
@@ -184,7 +184,10 @@ ran the sign-off command on both levels with both power loads, gave
 
 with the MBIST load passing power and IR and every own check of both
 layouts passing, and recorded their figures (rows in runs/signoff.csv,
-commit 5dee0fc). Its first sign-off pass ran with `HOME` unset, where the
+commit 5dee0fc). Run 41, `make signoff` with the other five configurations
+on the same build at 5dee0fc, gave SIGNOFF PASS for `sdu_compact` (31),
+`sdu` (30), `sdu_eco1`, `sdu_eco2` and `sdu_eco3` (31 each), each record
+compared (23 of 23 figures), with both power loads and 65 of 65 steps. Its first sign-off pass ran with `HOME` unset, where the
 LVS check's Magic crashes on start, and failed LVS on both levels; the
 sign-off part ran again on the same build with `HOME` set to an empty
 folder, as CI sets it. On that build, with the commit that holds the rows, the
@@ -633,13 +636,14 @@ Closed:
 Open:
 
 - `make signoff` and `make release` over all seven configurations were not
-  run for releases 2.1 and 3.2. Run 39 rebuilt all seven layouts from a
-  clean checkout, releases 1.0 to 1.3 and 3.0 to the same final DEFs as runs
-  30 and 31 (md5 3ebd654d, f41981b3, 728d2fbb, a31235a4, dc20644d), and
-  signed off the two levels with the mends; the other five were not run
-  again, and their sign-off rests on run 31, which compared them with their
-  records on those same layouts. Releases 1.0 to 3.0 took the release bars
-  at their own releases.
+  run as one run for releases 2.1 and 3.2. Run 39 rebuilt all seven layouts
+  from a clean checkout, releases 1.0 to 1.3 and 3.0 to the same final DEFs
+  as runs 30 and 31 (md5 3ebd654d, f41981b3, 728d2fbb, a31235a4, dc20644d),
+  and signed off the two levels with the mends; run 41, `make signoff` with
+  the other five configurations on the same build at commit 5dee0fc,
+  compared each with its record (SIGNOFF PASS for each, both power loads,
+  every own check of the five layouts). Releases 1.0 to 3.0 took the
+  release bars at their own releases.
 - The revision's clock skew at the slow corner is 0.40 ns in release 3.2
   (3.1: 0.55 ns) against 3.0's 0.24 ns, between gated and free branches,
   and its setup slack is +0.783 ns at sign-off against 3.0's +1.179 ns;
