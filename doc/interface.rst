@@ -99,7 +99,7 @@ consecutive high cycles only the first is taken. A strobe at the edge at which
 the bridge performs the write that arms the unit is dropped. A strobe at or
 after the edge at which the bridge performs a write of ENABLE 0 is dropped
 too. Dropped strobes are counted in DROPPED_STROBES, except those during
-``rst_n`` and at the first three clk edges after it rises, which no counter
+``rst_n`` and at the first two clk edges after it rises, which no counter
 can see.
 
 3.2 Store
